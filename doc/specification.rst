@@ -1,0 +1,322 @@
+=============================
+Clapboard-SCB specification
+=============================
+
+Clapboard-SCB tracks framebuffer-fetch dependencies for one shader cluster of the GPU. Each of the four clusters has one instance, placed between the rasterizer, the warp scheduler and the tile buffer. The rasterizer sends 4x4 pixel blocks on four request lanes. The block gives each one an in-order tag, looks up the youngest pending writer of the same pixel block in a scoreboard, and either dispatches the block at once to the warp scheduler or parks it in a wait pool until that writer has retired. The shader array returns completion tags, and blocks are released in tag order to the tile buffer.
+
+The block is one flat level, ``clapboard``, on ASAP7 at 900 MHz (1.111 ns) at SS 0.63 V 100 C, with 5% OCV and a 7% late aging derate on setup. It holds about 48,000 cells and eight ``fakeregfile_64x64`` macros. The ports, packet formats and the outcome of every collision are given in the Clapboard-SCB interface description. This document gives the structure behind them.
+
+Terms
+=====
+
+Block
+   A 4x4 pixel block named by its tile slot (0 to 15) and block index (0 to 63) in the 32x32 pixel slot.
+
+Position
+   The pair of slot and block index. There are 1,024 positions.
+
+Tag
+   An 8-bit number given to every block in request order. Inside the design a tag carries a ninth wrap bit, so that 256 tags can be in flight.
+
+Retire pointer
+   The 9-bit tag of the oldest block not yet retired. A tag retires at the clock edge that moves the retire pointer past it.
+
+Pending
+   A tag is pending for a block with tag ``t`` when it lies in the modular interval from the retire pointer up to, but not including, ``t``. For 8-bit tags ``w`` and ``t`` and retire pointer ``r`` the test is ``1 <= (t - w) mod 256 <= (t - r) mod 256``.
+
+Issue group
+   The blocks and configuration packets that leave the request register in one cycle.
+
+Group of a tag
+   ``tag[1:0]``. Dispatch lane ``g`` carries only tags of group ``g``.
+
+Pipeline
+========
+
+.. table:: Pipeline stages
+
+   ======  =========================  ============================================================
+   Stage   Unit                       Work
+   ======  =========================  ============================================================
+   I0      Ingress                    Request register and skid buffer, four lanes each.
+   I1      Ingress                    Decode, plane enables, issue group, tags, slot barriers.
+   I2      Scoreboard, retire         Descriptor write, lane-to-bank crossbar, record and valid-bit read.
+   S       Scoreboard                 One-cycle read-modify-write, hazard decision.
+   D       Dispatch                   Hazard-free blocks to their lane, others to the wait pool.
+   O       Dispatch                   Output register, held while ``dsp_ready`` is low.
+   ======  =========================  ============================================================
+
+A hazard-free block is on ``dsp_valid`` four edges after the edge that writes it into the request register. The latency limit of the specification is six edges. One edge can be lost to a dispatch reservation of the block's own beat and one to a reservation of the previous beat, so the bound holds with no spare stage.
+
+Ingress
+=======
+
+Request register and skid buffer
+--------------------------------
+
+A beat is the set of request lanes accepted at one edge. The four ``req_ready`` bits are one registered signal. A beat is written into the request register when that register is empty or is emptied in the same cycle, and into the skid buffer otherwise. The request register drains in one or more issue groups. When it has drained, the skid buffer moves into it.
+
+``req_ready`` is a credit. It is high in a cycle only when all of the following hold after the preceding edge:
+
+* the skid buffer is empty;
+* the tag credit is at least four;
+* the pool credit is at least four.
+
+The tag credit starts at 256. It falls by the number of block packets in each accepted beat and rises by the number of tags retired. The pool credit starts at ``WAIT_DEPTH``. It falls by the number of block packets in each accepted beat and rises by one for every load of a dispatch output register, counted one cycle late (see Wait pool). Configuration packets take no credit. Because both credits cover every block between the request register and stage D, I1 never waits for a tag and stage D never finds the pool full.
+
+Decode
+------
+
+Lanes are taken in lane order, and invalid lanes are skipped. The packet type is ``req_data[1:0]``. The formats are given in the interface description.
+
+A plane-enable packet replaces the 6-bit plane-enable register. A block's enabled read and write planes are its planes ANDed with the register as it stands after every older lane of its own group. Reset sets the register to all ones.
+
+Issue group
+-----------
+
+The issue group of a cycle is the longest run of unissued lanes of the request register, in lane order, such that:
+
+* no block's scoreboard bank is used by an older block of the group that lies in a different word;
+* no block's tag lies in a group for which a dispatch reservation is made in this cycle.
+
+Blocks of one word share one read and one write, so they never conflict. Configuration packets use no bank and never end a group. A bank conflict that ends a group is a bank conflict in the sense of the latency bound.
+
+Tags
+----
+
+Blocks of the group take consecutive tags from the allocation pointer in lane order, so the four tags of a full group fall in four different descriptor banks and four different dispatch lanes. The allocation pointer is 9 bits wide and reset to zero, so the first block after reset gets tag 0.
+
+Slot barriers
+-------------
+
+Each slot keeps its youngest tag and its barrier tag, each with a valid bit that reset clears.
+
+* A block of slot ``s`` makes its tag the youngest tag of ``s``.
+* A subpass barrier or a flush of slot ``s`` copies the youngest tag, with its valid bit, into the barrier tag of ``s``.
+* A block captures the barrier tag and valid bit of its slot at I1.
+
+These updates take effect in lane order inside the group, so a block sees a barrier in an older lane of its own group, and a barrier sees a block in an older lane of its own group.
+
+When a tag retires, every youngest tag and every barrier tag equal to it loses its valid bit. A tag that retires at the edge ending an I1 cycle is not copied as valid into a barrier in that cycle. Without this rule a youngest tag of an idle slot would be reused after the tags wrap and would make a later barrier wait on an unrelated block.
+
+A flush is ordered exactly as a barrier. It does not clear valid bits, because the release of each older writer clears its own valid bit (see Scoreboard), and a clear at the flush would let an older writer's release remove the valid bit of a newer one.
+
+Scoreboard
+==========
+
+Records and banking
+-------------------
+
+Each position has a 16-bit record: writer tag in bits 7:0, writer planes in bits 13:8, and bits 15:14 written as zero. A 64-bit word holds the four records of an 8x8 pixel area. With block index ``{by[2:0], bx[2:0]}`` (row in the upper bits), the word is ``wx = bx[2:1]``, ``wy = by[2:1]``, and:
+
+.. table:: Record address
+
+   ===================  ===============================
+   Item                 Value
+   ===================  ===============================
+   Bank                 ``{by[1], bx[1]}``
+   Word address         ``{slot, by[2], bx[2]}``
+   Record in the word   ``{by[0], bx[0]}``, bits ``16*q +: 16``
+   ===================  ===============================
+
+The four scoreboard banks are ``fakeregfile_64x64`` macros. Each bank serves one word per cycle, read at the end of I2 and written at the end of S.
+
+Valid bits and owner flags
+--------------------------
+
+A valid bit for each of the 1,024 positions is held in flip-flops, beside a 256-bit owner flag. A set owner flag says that its tag is still the recorded writer of its position. The rules are:
+
+* A lookup that writes its position sets the valid bit and its own owner flag, and clears the owner flag of the record's writer if the record was valid. Only the youngest writer of a position within a group does this.
+* When a tag retires with its owner flag set, the valid bit of the position named in its descriptor is cleared one cycle later, when the descriptor has been read.
+* A set from stage S wins over a release clear of the same position at the same edge.
+* Allocation clears the tag's owner flag.
+* Reset clears every valid bit and owner flag.
+
+A valid record therefore always names a tag that has not retired, or one that retired in the last two cycles, which the pending test catches. Stale tags never alias new ones, and the macros need no clearing.
+
+Read-modify-write
+-----------------
+
+In I2 the crossbar sends each word of the group to its bank, and the word's four valid bits are read with the release clears of the same edge applied. At the end of I2 each bank's macro is read.
+
+In stage S the macro data arrives. Where the previous group wrote the same bank and word, its written records replace the macro data and its valid-bit sets are ORed in. Each block then resolves its position:
+
+* The effective writer is the youngest older block of the group that writes the position, or else the record's writer if the record is valid.
+* The effective planes are the OR of the enabled write planes of every older block of the group that writes the position, joined with the record's planes if the record's writer is pending.
+* The effective writer is pending if it is a block of the group, or if it is the record's writer and passes the pending test against the current retire pointer.
+
+The barrier captured at I1 is pending if its valid bit is set and it passes the pending test. A block waits when its effective writer is pending and the effective planes overlap its enabled read or write planes, or when its barrier is pending. Its wait tag is the younger of the two candidates that apply. Because tags retire in order, waiting on the younger also covers the older.
+
+A block with enabled write planes stores its own tag with its enabled write planes joined to the effective planes, if its effective writer is pending. The blocks of one word share one masked write, in which each record is written by the youngest writer of its position in the group. All of this is computed in parallel for the four lanes.
+
+Wait pool
+=========
+
+The wait pool has ``WAIT_DEPTH`` entries of flip-flops (64 by default; 48 to 96 are accepted, a multiple of four). An entry holds the tag with its wrap bit, thread-group ID, coverage, and the wait tag with its wrap bit and a wait flag. Up to four blocks from stage D enter free entries in each cycle, from any lane.
+
+An entry is ready when its wait flag is clear or its wait tag has retired. With 9-bit tags the test is the sign of ``wait_tag - retire_pointer``. The pool keeps its own copies of the retire pointer, one cycle late, which delays a wake-up by one cycle and never makes one early.
+
+An age matrix orders the entries. An entry that enters is younger than every entry present, and among entries that enter together the lower lane is older. Since blocks reach stage D in tag order, age order is tag order. For each dispatch lane ``g``, the oldest-ready select picks the oldest ready entry whose tag is in group ``g``.
+
+A freed entry can take a new block from the second cycle after it is freed. The pool credit returns one cycle after the dispatch load for that reason.
+
+Dispatch
+========
+
+Dispatch merge
+--------------
+
+Each dispatch lane ``g`` has an output register that is loaded when it is empty or when its block is taken (``dsp_valid[g]`` and ``dsp_ready[g]``). When it can be loaded, it takes, in order of priority:
+
+1. the hazard-free block of group ``g`` in stage D;
+2. the oldest ready pool entry of group ``g``.
+
+A block in stage D that waits enters the pool. A hazard-free block of stage D whose output register cannot be loaded enters the pool as a ready entry, so back-pressure never stalls stage S.
+
+Dispatch reservation
+--------------------
+
+Lane bandwidth equals issue bandwidth, so under full traffic a ready entry would never find a free lane. Each group ``g`` therefore has a refusal count from 0 to 8:
+
+* It rises by one in each cycle in which the pool holds a ready entry of group ``g`` and the output register of lane ``g`` is loaded from stage D.
+* It returns to zero when an entry of group ``g`` is dispatched from the pool, and when a reservation of group ``g`` is made.
+
+While a count stands at 8, I1 makes a reservation: the issue group ends before its first block of a reserved group, which leaves that lane free at stage D three cycles later. A reservation is also made when the issue group holds no block of the reserved group for another reason. No reservation is made in the cycle after one was made. Every group whose count stands at 8 in a reservation cycle is served by it.
+
+The refusal count keeps reservations away from steady traffic in which parked blocks already leave their lanes free. Under such traffic (lane 0 always parked, the other lanes hazard-free), no reservation is made and throughput stays at four lookups per clock.
+
+Retire
+======
+
+Completions
+-----------
+
+Completion lanes are registered, then set bits in a 256-bit completion map. Each tag also has a dispatched bit, set at the dispatch handshake. A completion sets the completion bit of its tag only if the tag's dispatched bit is set, so a completion of a tag that has not been dispatched, or has retired, is ignored. A second completion of a tag changes nothing. A completion presented while reset is active is ignored.
+
+Release
+-------
+
+In each cycle the retire pointer advances over the run of consecutive completed tags that starts at it, up to four. At that edge the completion and dispatched bits of those tags are cleared, their descriptors are read, one tag from each bank, and the tag credit rises by their number. One cycle later the descriptors arrive and are loaded into the release register in tag order, lane 0 first. ``rel_valid`` is high for them in the following cycle, two cycles after the tags retire. The tile buffer accepts every release.
+
+Descriptors
+-----------
+
+At the end of I2 each block's descriptor is written to the descriptor bank ``tag[1:0]`` at word ``tag[7:2]``. The word holds slot in bits 3:0, block index in bits 9:4, coverage in bits 25:10 and enabled write planes in bits 31:26, which is exactly the release lane. Bits 63:32 are not written. The thread-group ID is carried in the pipeline and the wait pool, because release does not need it.
+
+A tag's descriptor is read at the edge it retires, and the earliest new block with the same tag is written at least three edges later, so the read never sees the next block's descriptor.
+
+Reset
+=====
+
+``rst_n`` is registered once, and the registered value is the synchronous reset of every control register: valid bits, owner flags, completion and dispatched bits, pointers, credits, the wait pool's valid bits and age matrix, plane enables, slot tags, pipeline valid bits and output valid bits. Data registers and macros are not reset.
+
+``req_ready`` is loaded from ``rst_n`` directly, one register stage ahead of the rest, so it is low in every cycle whose closing edge resets the logic behind it. ``dsp_valid`` and ``rel_valid`` are low from the second edge at which ``rst_n`` is low until after reset. A reset discards every block that has not been released.
+
+The shader array can return completions for tags dispatched before a reset of this block alone, and those must not complete the new tags of the same number. The integration parameter ``T_cpl`` is the longest time from a dispatch handshake to its completion. Its value for this cluster is 256 cycles.
+
+.. table:: Minimum reset length
+
+   =====================================================  ========
+   Item                                                   Cycles
+   =====================================================  ========
+   Last dispatch handshake after ``rst_n`` is sampled low  1
+   Longest completion time ``T_cpl``                      256
+   Reset register and margin                              3
+   Minimum number of edges with ``rst_n`` low             260
+   =====================================================  ========
+
+After reset the block accepts a beat at the first edge after ``req_ready`` rises, which is the second edge at which ``rst_n`` is sampled high.
+
+Memories
+========
+
+.. table:: Macros
+
+   ============================  ===========  ========================  ===================================
+   Macros                        Use          Banking                   Ports
+   ============================  ===========  ========================  ===================================
+   4 x ``fakeregfile_64x64``     Descriptors  ``tag[1:0]``              read by release, written at I2
+   4 x ``fakeregfile_64x64``     Scoreboard   ``{by[1], bx[1]}``        read at I2, written at S, masked
+   ============================  ===========  ========================  ===================================
+
+Every macro sits in the wrapper ``clapboard_sram_64x64``. The macro has a synchronous read (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``) and a bit-masked synchronous write (``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``). A read at the edge of a write to the same word returns the old word, which the design never uses because stage S bypasses that case. The macro has only a typical Liberty view, so its timing carries a 10% derate and every figure that rests on it is an estimate. Its pins are on the left edge on M4, its clock-to-output is 218 ps, and its setup and hold are 50 ps.
+
+Sizes and margins
+=================
+
+Stage S is the tightest cycle:
+
+.. table:: Stage S budget at SS with aging
+
+   =========================================================  =======
+   Item                                                       ps
+   =========================================================  =======
+   Period                                                     1,111
+   Setup uncertainty                                          33
+   Macro read, 218 ps with 10% typical-only and 7% aging      257
+   Macro write setup                                          50
+   Left for bypass, pending test, plane check, merge, wires   771
+   =========================================================  =======
+
+That is about 18 LVT gate levels at SS with aging, so logic is mapped to LVT first, with SLVT only where repair needs it, and at most 28% of cells SLVT.
+
+.. table:: Cell budget (estimates before the first synthesis)
+
+   ===================================================  =======  =====
+   Unit                                                 Cells    Flops
+   ===================================================  =======  =====
+   Ingress and configuration                            4,000    900
+   Tag allocator and descriptor crossbar                2,500    400
+   Scoreboard crossbar, RMW, slot state, valid, owner   13,000   2,500
+   Wait pool, 64 entries                                20,000   3,800
+   Dispatch merge and output                            2,500    450
+   Retire and release                                   3,000    800
+   Reset, clock gates, scan                             3,000    100
+   Total                                                48,000   8,950
+   ===================================================  =======  =====
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 times as wide as it is tall, at 54% starting utilization. With about 6,300 um2 of cells and 1,870 um2 of macros, the core is about 150 by 100 um. The outline is fixed at RTL freeze.
+
+Data enters at the north-west and leaves at the north-east and the east. Ingress and I1 sit under the request pins. The four scoreboard banks stand in a row below them in the west half, with their pin edges facing the bank logic. The wait pool lies between the scoreboard and the dispatch pins in the north-east. Retire sits under the completion pins on the east edge, and the four descriptor banks stand along the south edge in the east half, with their pin edges towards the release logic. Scan, reset and the clock pin use the south and west edges.
+
+Signals route on M1 to M7. M8 and M9 carry only power.
+
+Clocking
+========
+
+There is one clock, ``clk``, with its pin at the south-west corner. It is timed as ``core_clk`` (1.111 ns) in the functional and capture modes and as ``scan_clk`` (10 ns) in the shift mode. There are no asynchronous crossings.
+
+A root buffer at the pin drives a trunk on M7 and M6, with a non-default rule, to the centroid of the sinks about 150 um away, and from there a balanced tree of tap buffers on M6 and M7. Every clock net above the leaf buffers runs on M6 and M7, apart from vias to pins. Leaf nets run on lower layers with at most 24 sinks. The macros' clock pins join the register tree.
+
+.. table:: Clock ladder at SS with aging and OCV
+
+   ==========================================  ========
+   Item                                        Value
+   ==========================================  ========
+   Cells from the port to a flop               6
+   Ladder delay, RVT cells                     370 ps
+   Ladder delay, LVT cells                     290 ps
+   Insertion delay limit                       350 ps
+   Skew limit                                  80 ps
+   Clock slew limit at every pin of the tree   60 ps
+   ==========================================  ========
+
+The clock cells are LVT because the RVT ladder misses the insertion limit. Clock gates sit in the wrapper ``clapboard_clock_gate``, with ``SE`` driven by ``scan_en``. An ``ICGx1`` reaches 60 ps of output slew at about 4 fF, which is seven flops, so every gate drives a buffered subtree and is sized for 60 ps at SS.
+
+Power
+=====
+
+M1 and M2 carry the rails. Sparse straps on M5 to M7 leave signal tracks free, and a mesh on M8 and M9 carries only power, with the block's supply pins on M9. Straps on M5 cross the macros to join their M4 supply pins. Each macro counts as 1.2 mW for IR analysis, and the static drop must stay at or below 2.5% on each rail.
+
+Scan
+====
+
+Sixteen chains of balanced length are stitched by location after global placement, with ``SDFHx*`` scan flops. The chains invert, since the scan flop has only QN. Shift runs at 100 MHz on ``scan_clk``. Capture runs at speed on ``core_clk`` with ``scan_en`` low.
+
+Kit additions
+=============
+
+A build-time script reads the installed ASAP7 kit and writes the additions under the build folder, never loosening a limit of the kit. The aging derate is a late cell-delay derate of 1.07 on top of the 5% OCV (1.1235 in all) at the corner ``SS_aged``, whose Liberty is the kit's SS. A scaled Liberty would also slow the early capture clock and give setup a credit that a late derate does not. Hold is judged at ``SS_aged`` too, with the aging on the late capture clock, which is stricter than the specification's requirement. The script also caps transition limits at 100 ps for data and 60 ps for clocks, and sets the clock layer range M6 to M7 for nets above the leaf level.
