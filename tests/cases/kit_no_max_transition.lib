@@ -1,0 +1,16 @@
+library (kit_no_max_transition) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  capacitive_load_unit (1,ff);
+  cell (BUFx2_ASAP7_75t_R) {
+    area : 0.2187;
+    pin (A) {
+      direction : input;
+      capacitance : 0.5;
+    }
+    pin (Y) {
+      direction : output;
+      function : "A";
+    }
+  }
+}
