@@ -9,27 +9,89 @@ Ports
 
 Lane ``i`` of a bus occupies bits ``[W*i +: W]``. On the request and release buses lane 0 is the oldest within a cycle. Dispatch lanes carry no age order.
 
-.. table:: Ports
+.. list-table:: Ports
+   :header-rows: 1
 
-   ==============  =====  =========  =====  ===========================================================
-   Port            Dir    Width      Edge   Use
-   ==============  =====  =========  =====  ===========================================================
-   ``clk``         in     1          SW     Clock, 1.111 ns in operation, 10 ns in scan shift
-   ``rst_n``       in     1          west   Synchronous reset, active low
-   ``req_valid``   in     4          north  Request lane valid
-   ``req_data``    in     4 x 72     north  Request packet
-   ``req_ready``   out    4          north  Request credit, four equal bits
-   ``dsp_valid``   out    4          north  Dispatch lane valid
-   ``dsp_data``    out    4 x 48     north  Dispatched block
-   ``dsp_ready``   in     4          north  Warp scheduler takes the dispatch lane
-   ``cpl_valid``   in     4          east   Completion lane valid
-   ``cpl_tag``     in     4 x 8      east   Completed tag
-   ``rel_valid``   out    4          east   Release lane valid
-   ``rel_data``    out    4 x 32     east   Released block
-   ``scan_en``     in     1          south  Scan shift enable
-   ``scan_in``     in     16         south  Scan chain inputs
-   ``scan_out``    out    16         south  Scan chain outputs
-   ==============  =====  =========  =====  ===========================================================
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - SW
+     - Clock, 1.111 ns in operation, 10 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - Synchronous reset, active low
+   * - ``req_valid``
+     - in
+     - 4
+     - north
+     - Request lane valid
+   * - ``req_data``
+     - in
+     - 4 x 72
+     - north
+     - Request packet
+   * - ``req_ready``
+     - out
+     - 4
+     - north
+     - Request credit, four equal bits
+   * - ``dsp_valid``
+     - out
+     - 4
+     - north
+     - Dispatch lane valid
+   * - ``dsp_data``
+     - out
+     - 4 x 48
+     - north
+     - Dispatched block
+   * - ``dsp_ready``
+     - in
+     - 4
+     - north
+     - Warp scheduler takes the dispatch lane
+   * - ``cpl_valid``
+     - in
+     - 4
+     - east
+     - Completion lane valid
+   * - ``cpl_tag``
+     - in
+     - 4 x 8
+     - east
+     - Completed tag
+   * - ``rel_valid``
+     - out
+     - 4
+     - east
+     - Release lane valid
+   * - ``rel_data``
+     - out
+     - 4 x 32
+     - east
+     - Released block
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - Scan chain outputs
 
 Every output is driven from a register. The pins are in the neighbour's order: on the north edge from west to east, request lanes 0 to 3 and then dispatch lanes 0 to 3; on the east edge from north to south, completion lanes 0 to 3 and then release lanes 0 to 3; within a lane, valid, data from bit 0 up, then ready.
 
@@ -41,58 +103,89 @@ Request packet
 
 Bits 1:0 of a request lane give the packet type. The fields of each type are placed so that every input bit is decoded by some type. Bits that a type does not list are ignored for that type.
 
-.. table:: Packet types
+.. list-table:: Packet types
+   :header-rows: 1
 
-   ======  ==================  ================================================
-   Type    Packet              Fields
-   ======  ==================  ================================================
-   0       Block               slot, block index, coverage, group, planes
-   1       Plane enable        plane-enable mask
-   2       Tile-slot flush     slot
-   3       Subpass barrier     slot
-   ======  ==================  ================================================
+   * - Type
+     - Packet
+     - Fields
+   * - 0
+     - Block
+     - slot, block index, coverage, group, planes
+   * - 1
+     - Plane enable
+     - plane-enable mask
+   * - 2
+     - Tile-slot flush
+     - slot
+   * - 3
+     - Subpass barrier
+     - slot
 
-.. table:: Request fields
+.. list-table:: Request fields
+   :header-rows: 1
 
-   ==========  =========================  ===============
-   Bits        Field                      Packet types
-   ==========  =========================  ===============
-   1:0         Packet type                all
-   5:2         Tile slot                  0
-   11:6        Block index ``{by, bx}``   0
-   27:12       Coverage                   0
-   51:28       Thread-group ID            0
-   57:52       Read planes                0
-   63:58       Write planes               0
-   67:64       Tile slot                  2, 3
-   71:66       Plane-enable mask          1
-   ==========  =========================  ===============
+   * - Bits
+     - Field
+     - Packet types
+   * - 1:0
+     - Packet type
+     - all
+   * - 5:2
+     - Tile slot
+     - 0
+   * - 11:6
+     - Block index ``{by, bx}``
+     - 0
+   * - 27:12
+     - Coverage
+     - 0
+   * - 51:28
+     - Thread-group ID
+     - 0
+   * - 57:52
+     - Read planes
+     - 0
+   * - 63:58
+     - Write planes
+     - 0
+   * - 67:64
+     - Tile slot
+     - 2, 3
+   * - 71:66
+     - Plane-enable mask
+     - 1
 
 The block index is ``{by[2:0], bx[2:0]}``, the row of the 4x4 block in the upper three bits and the column in the lower three. Plane bit 0 to 3 are color or pixel-local storage 0 to 3, bit 4 is depth and bit 5 is stencil. Coverage bit ``4*y + x`` is pixel ``(x, y)`` of the block.
 
 Dispatch and release lanes
 --------------------------
 
-.. table:: Dispatch lane (48 bits)
+.. list-table:: Dispatch lane (48 bits)
+   :header-rows: 1
 
-   ======  ================
-   Bits    Field
-   ======  ================
-   7:0     Tag
-   31:8    Thread-group ID
-   47:32   Coverage
-   ======  ================
+   * - Bits
+     - Field
+   * - 7:0
+     - Tag
+   * - 31:8
+     - Thread-group ID
+   * - 47:32
+     - Coverage
 
-.. table:: Release lane (32 bits)
+.. list-table:: Release lane (32 bits)
+   :header-rows: 1
 
-   ======  ======================
-   Bits    Field
-   ======  ======================
-   3:0     Tile slot
-   9:4     Block index
-   25:10   Coverage
-   31:26   Enabled write planes
-   ======  ======================
+   * - Bits
+     - Field
+   * - 3:0
+     - Tile slot
+   * - 9:4
+     - Block index
+   * - 25:10
+     - Coverage
+   * - 31:26
+     - Enabled write planes
 
 Requests
 ========
@@ -150,18 +243,23 @@ Completions
 
 A completion lane is taken at every edge at which ``cpl_valid[i]`` is high; there is no ready. A completion counts only for a tag that has been dispatched and not yet released, and only when it is presented after reset has ended. A completion presented in the cycle that ends with the dispatch handshake of its tag counts. The outcomes are:
 
-.. table:: Completion outcomes
+.. list-table:: Completion outcomes
+   :header-rows: 1
 
-   ==============================================================  =================================
-   Case                                                             Outcome
-   ==============================================================  =================================
-   Tag dispatched, not completed, not released                     Counts
-   Tag not yet dispatched (early or stray)                          Ignored
-   Tag already completed and not yet released (duplicate)           Ignored
-   Tag already released (late duplicate)                            Ignored
-   Same tag on two lanes at one edge                                Counts once
-   Presented while reset is active                                  Ignored
-   ==============================================================  =================================
+   * - Case
+     - Outcome
+   * - Tag dispatched, not completed, not released
+     - Counts
+   * - Tag not yet dispatched (early or stray)
+     - Ignored
+   * - Tag already completed and not yet released (duplicate)
+     - Ignored
+   * - Tag already released (late duplicate)
+     - Ignored
+   * - Same tag on two lanes at one edge
+     - Counts once
+   * - Presented while reset is active
+     - Ignored
 
 Release
 =======
@@ -171,42 +269,50 @@ Blocks are released in tag order, lane 0 first, up to four per clock, once each 
 Collisions
 ==========
 
-.. table:: Outcomes where requests meet
+.. list-table:: Outcomes where requests meet
+   :header-rows: 1
 
-   ===================================================  ================================================================
-   Case                                                  Outcome
-   ===================================================  ================================================================
-   Two blocks of one group at the same position          The younger sees the older as a pending writer, with the planes
-                                                         of every older writer of the position in the group joined.
-   Blocks of one group in the same word                  One access, no conflict, results as if issued one by one.
-   Blocks of one group in one bank, different words      Bank conflict, the group ends before the younger.
-   Configuration packets beside blocks in one beat       Take effect in lane order, no extra cycle.
-   Barrier or flush and a block of its slot in a group   A younger block waits for every block of the slot older than
-                                                         the barrier, an older block does not.
-   Flush                                                 Ordered exactly as a barrier, and nothing else changes.
-   Writer retires in the cycle a later block looks up    The later block does not wait for it.
-   Writer replaced in the cycle its retirement clears    The newer writer's record stands.
-   Completion and dispatch of one tag in one cycle       The completion counts (see Completions).
-   Reuse of a tag after 256 allocations                  The new block never waits for the old block of that tag.
-   ===================================================  ================================================================
+   * - Case
+     - Outcome
+   * - Two blocks of one group at the same position
+     - The younger sees the older as a pending writer, with the planes of every older writer of the position in the group joined.
+   * - Blocks of one group in the same word
+     - One access, no conflict, results as if issued one by one.
+   * - Blocks of one group in one bank, different words
+     - Bank conflict, the group ends before the younger.
+   * - Configuration packets beside blocks in one beat
+     - Take effect in lane order, no extra cycle.
+   * - Barrier or flush and a block of its slot in a group
+     - A younger block waits for every block of the slot older than the barrier, an older block does not.
+   * - Flush
+     - Ordered exactly as a barrier, and nothing else changes.
+   * - Writer retires in the cycle a later block looks up
+     - The later block does not wait for it.
+   * - Writer replaced in the cycle its retirement clears
+     - The newer writer's record stands.
+   * - Completion and dispatch of one tag in one cycle
+     - The completion counts (see Completions).
+   * - Reuse of a tag after 256 allocations
+     - The new block never waits for the old block of that tag.
 
 Reset
 =====
 
 ``rst_n`` is sampled at every edge and is synchronous. The block is reset while ``rst_n`` is low and for the edge after, which is the reset's own register stage.
 
-.. table:: Port behaviour around reset
+.. list-table:: Port behaviour around reset
+   :header-rows: 1
 
-   ===========================================  ===================================================================
-   Port                                          Behaviour
-   ===========================================  ===================================================================
-   ``req_ready``                                 Low in every cycle after an edge at which ``rst_n`` is low
-   ``dsp_valid``, ``rel_valid``                  Low from the second edge at which ``rst_n`` is low until the block
-                                                 has work after reset
-   ``cpl_valid``                                 Ignored from the cycle after the first edge at which ``rst_n`` is low
-                                                 to the first edge at which it is high
-   First transfer after reset                    Taken at the second edge at which ``rst_n`` is high
-   ===========================================  ===================================================================
+   * - Port
+     - Behaviour
+   * - ``req_ready``
+     - Low in every cycle after an edge at which ``rst_n`` is low
+   * - ``dsp_valid``, ``rel_valid``
+     - Low from the second edge at which ``rst_n`` is low until the block has work after reset
+   * - ``cpl_valid``
+     - Ignored from the cycle after the first edge at which ``rst_n`` is low to the first edge at which it is high
+   * - First transfer after reset
+     - Taken at the second edge at which ``rst_n`` is high
 
 A reset discards every block that has not been released. The first block after reset gets tag 0.
 

@@ -33,18 +33,30 @@ Group of a tag
 Pipeline
 ========
 
-.. table:: Pipeline stages
+.. list-table:: Pipeline stages
+   :header-rows: 1
 
-   ======  =========================  ============================================================
-   Stage   Unit                       Work
-   ======  =========================  ============================================================
-   I0      Ingress                    Request register and skid buffer, four lanes each.
-   I1      Ingress                    Decode, plane enables, issue group, tags, slot barriers.
-   I2      Scoreboard, retire         Descriptor write, lane-to-bank crossbar, record and valid-bit read.
-   S       Scoreboard                 One-cycle read-modify-write, hazard decision.
-   D       Dispatch                   Hazard-free blocks to their lane, others to the wait pool.
-   O       Dispatch                   Output register, held while ``dsp_ready`` is low.
-   ======  =========================  ============================================================
+   * - Stage
+     - Unit
+     - Work
+   * - I0
+     - Ingress
+     - Request register and skid buffer, four lanes each.
+   * - I1
+     - Ingress
+     - Decode, plane enables, issue group, tags, slot barriers.
+   * - I2
+     - Scoreboard, retire
+     - Descriptor write, lane-to-bank crossbar, record and valid-bit read.
+   * - S
+     - Scoreboard
+     - One-cycle read-modify-write, hazard decision.
+   * - D
+     - Dispatch
+     - Hazard-free blocks to their lane, others to the wait pool.
+   * - O
+     - Dispatch
+     - Output register, held while ``dsp_ready`` is low.
 
 A hazard-free block is on ``dsp_valid`` four edges after the edge that writes it into the request register. The latency limit of the specification is six edges. One edge can be lost to a dispatch reservation of the block's own beat and one to a reservation of the previous beat, so the bound holds with no spare stage.
 
@@ -109,15 +121,17 @@ Records and banking
 
 Each position has a 16-bit record: writer tag in bits 7:0, writer planes in bits 13:8, and bits 15:14 written as zero. A 64-bit word holds the four records of an 8x8 pixel area. With block index ``{by[2:0], bx[2:0]}`` (row in the upper bits), the word is ``wx = bx[2:1]``, ``wy = by[2:1]``, and:
 
-.. table:: Record address
+.. list-table:: Record address
+   :header-rows: 1
 
-   ===================  ===============================
-   Item                 Value
-   ===================  ===============================
-   Bank                 ``{by[1], bx[1]}``
-   Word address         ``{slot, by[2], bx[2]}``
-   Record in the word   ``{by[0], bx[0]}``, bits ``16*q +: 16``
-   ===================  ===============================
+   * - Item
+     - Value
+   * - Bank
+     - ``{by[1], bx[1]}``
+   * - Word address
+     - ``{slot, by[2], bx[2]}``
+   * - Record in the word
+     - ``{by[0], bx[0]}``, bits ``16*q +: 16``
 
 The four scoreboard banks are ``fakeregfile_64x64`` macros. Each bank serves one word per cycle, read at the end of I2 and written at the end of S.
 
@@ -129,7 +143,7 @@ A valid bit for each of the 1,024 positions is held in flip-flops, beside a 256-
 * A lookup that writes its position sets the valid bit and its own owner flag, and clears the owner flag of the record's writer if the record was valid. Only the youngest writer of a position within a group does this.
 * When a tag retires with its owner flag set, the valid bit of the position named in its descriptor is cleared one cycle later, when the descriptor has been read.
 * A set from stage S wins over a release clear of the same position at the same edge.
-* Allocation clears the tag's owner flag.
+* Every block writes its own owner flag in stage S, set if it is the youngest writer of its position in the group and cleared otherwise. A reused tag's flag is therefore cleared before its new block can be replaced or retire, which is as early as anything reads it.
 * Reset clears every valid bit and owner flag.
 
 A valid record therefore always names a tag that has not retired, or one that retired in the last two cycles, which the pending test catches. Stale tags never alias new ones, and the macros need no clearing.
@@ -214,30 +228,40 @@ Reset
 
 The shader array can return completions for tags dispatched before a reset of this block alone, and those must not complete the new tags of the same number. The integration parameter ``T_cpl`` is the longest time from a dispatch handshake to its completion. Its value for this cluster is 256 cycles.
 
-.. table:: Minimum reset length
+.. list-table:: Minimum reset length
+   :header-rows: 1
 
-   =====================================================  ========
-   Item                                                   Cycles
-   =====================================================  ========
-   Last dispatch handshake after ``rst_n`` is sampled low  1
-   Longest completion time ``T_cpl``                      256
-   Reset register and margin                              3
-   Minimum number of edges with ``rst_n`` low             260
-   =====================================================  ========
+   * - Item
+     - Cycles
+   * - Last dispatch handshake after ``rst_n`` is sampled low
+     - 1
+   * - Longest completion time ``T_cpl``
+     - 256
+   * - Reset register and margin
+     - 3
+   * - Minimum number of edges with ``rst_n`` low
+     - 260
 
 After reset the block accepts a beat at the first edge after ``req_ready`` rises, which is the second edge at which ``rst_n`` is sampled high.
 
 Memories
 ========
 
-.. table:: Macros
+.. list-table:: Macros
+   :header-rows: 1
 
-   ============================  ===========  ========================  ===================================
-   Macros                        Use          Banking                   Ports
-   ============================  ===========  ========================  ===================================
-   4 x ``fakeregfile_64x64``     Descriptors  ``tag[1:0]``              read by release, written at I2
-   4 x ``fakeregfile_64x64``     Scoreboard   ``{by[1], bx[1]}``        read at I2, written at S, masked
-   ============================  ===========  ========================  ===================================
+   * - Macros
+     - Use
+     - Banking
+     - Ports
+   * - 4 x ``fakeregfile_64x64``
+     - Descriptors
+     - ``tag[1:0]``
+     - read by release, written at I2
+   * - 4 x ``fakeregfile_64x64``
+     - Scoreboard
+     - ``{by[1], bx[1]}``
+     - read at I2, written at S, masked
 
 Every macro sits in the wrapper ``clapboard_sram_64x64``. The macro has a synchronous read (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``) and a bit-masked synchronous write (``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``). A read at the edge of a write to the same word returns the old word, which the design never uses because stage S bypasses that case. The macro has only a typical Liberty view, so its timing carries a 10% derate and every figure that rests on it is an estimate. Its pins are on the left edge on M4, its clock-to-output is 218 ps, and its setup and hold are 50 ps.
 
@@ -246,34 +270,54 @@ Sizes and margins
 
 Stage S is the tightest cycle:
 
-.. table:: Stage S budget at SS with aging
+.. list-table:: Stage S budget at SS with aging
+   :header-rows: 1
 
-   =========================================================  =======
-   Item                                                       ps
-   =========================================================  =======
-   Period                                                     1,111
-   Setup uncertainty                                          33
-   Macro read, 218 ps with 10% typical-only and 7% aging      257
-   Macro write setup                                          50
-   Left for bypass, pending test, plane check, merge, wires   771
-   =========================================================  =======
+   * - Item
+     - ps
+   * - Period
+     - 1,111
+   * - Setup uncertainty
+     - 33
+   * - Macro read, 218 ps with 10% typical-only and 7% aging
+     - 257
+   * - Macro write setup
+     - 50
+   * - Left for bypass, pending test, plane check, merge, wires
+     - 771
 
 That is about 18 LVT gate levels at SS with aging, so logic is mapped to LVT first, with SLVT only where repair needs it, and at most 28% of cells SLVT.
 
-.. table:: Cell budget (estimates before the first synthesis)
+.. list-table:: Cell budget (estimates before the first synthesis)
+   :header-rows: 1
 
-   ===================================================  =======  =====
-   Unit                                                 Cells    Flops
-   ===================================================  =======  =====
-   Ingress and configuration                            4,000    900
-   Tag allocator and descriptor crossbar                2,500    400
-   Scoreboard crossbar, RMW, slot state, valid, owner   13,000   2,500
-   Wait pool, 64 entries                                20,000   3,800
-   Dispatch merge and output                            2,500    450
-   Retire and release                                   3,000    800
-   Reset, clock gates, scan                             3,000    100
-   Total                                                48,000   8,950
-   ===================================================  =======  =====
+   * - Unit
+     - Cells
+     - Flops
+   * - Ingress and configuration
+     - 4,000
+     - 900
+   * - Tag allocator and descriptor crossbar
+     - 2,500
+     - 400
+   * - Scoreboard crossbar, RMW, slot state, valid, owner
+     - 13,000
+     - 2,500
+   * - Wait pool, 64 entries
+     - 20,000
+     - 3,800
+   * - Dispatch merge and output
+     - 2,500
+     - 450
+   * - Retire and release
+     - 3,000
+     - 800
+   * - Reset, clock gates, scan
+     - 3,000
+     - 100
+   * - Total
+     - 48,000
+     - 8,950
 
 Floorplan
 =========
@@ -291,18 +335,23 @@ There is one clock, ``clk``, with its pin at the south-west corner. It is timed 
 
 A root buffer at the pin drives a trunk on M7 and M6, with a non-default rule, to the centroid of the sinks about 150 um away, and from there a balanced tree of tap buffers on M6 and M7. Every clock net above the leaf buffers runs on M6 and M7, apart from vias to pins. Leaf nets run on lower layers with at most 24 sinks. The macros' clock pins join the register tree.
 
-.. table:: Clock ladder at SS with aging and OCV
+.. list-table:: Clock ladder at SS with aging and OCV
+   :header-rows: 1
 
-   ==========================================  ========
-   Item                                        Value
-   ==========================================  ========
-   Cells from the port to a flop               6
-   Ladder delay, RVT cells                     370 ps
-   Ladder delay, LVT cells                     290 ps
-   Insertion delay limit                       350 ps
-   Skew limit                                  80 ps
-   Clock slew limit at every pin of the tree   60 ps
-   ==========================================  ========
+   * - Item
+     - Value
+   * - Cells from the port to a flop
+     - 6
+   * - Ladder delay, RVT cells
+     - 370 ps
+   * - Ladder delay, LVT cells
+     - 290 ps
+   * - Insertion delay limit
+     - 350 ps
+   * - Skew limit
+     - 80 ps
+   * - Clock slew limit at every pin of the tree
+     - 60 ps
 
 The clock cells are LVT because the RVT ladder misses the insertion limit. Clock gates sit in the wrapper ``clapboard_clock_gate``, with ``SE`` driven by ``scan_en``. An ``ICGx1`` reaches 60 ps of output slew at about 4 fF, which is seven flops, so every gate drives a buffered subtree and is sized for 60 ps at SS.
 
