@@ -166,11 +166,11 @@ A block with enabled write planes stores its own tag with its enabled write plan
 Wait pool
 =========
 
-The wait pool has ``WAIT_DEPTH`` entries of flip-flops (64 by default; 48 to 96 are accepted, a multiple of four). An entry holds the tag with its wrap bit, thread-group ID, coverage, and the wait tag with its wrap bit and a wait flag. Up to four blocks from stage D enter free entries in each cycle, from any lane.
+The wait pool has ``WAIT_DEPTH`` entries of flip-flops (48 to 96 are accepted, a multiple of four). The depth is 48, the value within that range nearest the planned 48,000 cells at the first synthesis (see Sizes and margins). An entry holds the tag with its wrap bit, thread-group ID, coverage, and the wait tag with its wrap bit and a wait flag. Up to four blocks from stage D enter free entries in each cycle, from any lane.
 
-An entry is ready when its wait flag is clear or its wait tag has retired. With 9-bit tags the test is the sign of ``wait_tag - retire_pointer``. The pool keeps its own copies of the retire pointer, one cycle late, which delays a wake-up by one cycle and never makes one early.
+An entry is ready when its wait flag is clear or its wait tag has retired. With 9-bit tags the test is the sign of ``wait_tag - retire_pointer``. Each entry registers its ready bit, which delays a wake-up by one cycle and never makes one early.
 
-An age matrix orders the entries. An entry that enters is younger than every entry present, and among entries that enter together the lower lane is older. Since blocks reach stage D in tag order, age order is tag order. For each dispatch lane ``g``, the oldest-ready select picks the oldest ready entry whose tag is in group ``g``.
+An age matrix orders the entries. An entry that enters is younger than every entry present. Blocks reach stage D in tag order, so age order is tag order. Entries that enter together hold consecutive tags, which lie in different groups, so their order among themselves is never used. For each dispatch lane ``g``, the oldest-ready select picks the oldest ready entry whose tag is in group ``g``.
 
 A freed entry can take a new block from the second cycle after it is freed. The pool credit returns one cycle after the dispatch load for that reason.
 

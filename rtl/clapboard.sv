@@ -1,5 +1,5 @@
 module clapboard #(
-    parameter int WAIT_DEPTH = 64
+    parameter int WAIT_DEPTH = 48
 ) (
     input  logic         clk,
     input  logic         rst_n,
