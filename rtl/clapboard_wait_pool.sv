@@ -167,10 +167,13 @@ module clapboard_wait_pool #(
         .oldest  (oldest)
     );
 
+    // the request gates each term, so an idle entry's unreset tag never reaches a group
     always_comb begin
-        group_ready = '0;
-        for (int e = 0; e < DEPTH; e++) begin
-            group_ready[entry_group[e]] = group_ready[entry_group[e]] | request[e];
+        for (int g = 0; g < 4; g++) begin
+            group_ready[g] = 1'b0;
+            for (int e = 0; e < DEPTH; e++) begin
+                group_ready[g] = group_ready[g] | (request[e] & (entry_group[e] == 2'(g)));
+            end
         end
     end
 
