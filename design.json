@@ -41,7 +41,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=random +seed=1",
+      "+test=banks +seed=2",
+      "+test=config +seed=3",
+      "+test=stalls +seed=4",
+      "+test=wakeups +seed=5",
+      "+test=onelane +seed=6",
+      "+test=wrap +seed=7",
+      "+test=completions +seed=8",
+      "+test=reset +seed=9",
+      "+test=workload +seed=10",
+      "+test=directed +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -149,13 +149,26 @@ module clapboard_dispatch #(
         end
     end
 
+    // checks, which start after the first reset
+    logic checks_on;
+
+    initial begin
+        checks_on = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     // invariants
     for (genvar g = 0; g < 4; g++) begin : gen_group_check
-        one_stage_block_per_group: assert property (@(posedge clk) disable iff (reset)
+        one_stage_block_per_group: assert property (@(posedge clk) disable iff (reset || !checks_on)
             (group_lane[g] & (group_lane[g] - 1'b1)) == '0);
-        output_lane_matches_group: assert property (@(posedge clk) disable iff (reset)
+        output_lane_matches_group: assert property (@(posedge clk) disable iff (reset || !checks_on)
             !dsp_valid[g] || dsp_data[48*g +: 2] == 2'(g));
-        refusal_count_in_range: assert property (@(posedge clk) disable iff (reset)
+        refusal_count_in_range: assert property (@(posedge clk) disable iff (reset || !checks_on)
             refusal_count[g] <= 4'd8);
     end
 

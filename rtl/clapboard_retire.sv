@@ -274,6 +274,19 @@ module clapboard_retire (
         end
     end
 
+    // checks, which start after the first reset
+    logic checks_on;
+
+    initial begin
+        checks_on = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     // invariants
     logic [3:0][5:0] expected_word;
 
@@ -283,30 +296,30 @@ module clapboard_retire (
         end
     end
 
-    completion_only_when_dispatched: assert property (@(posedge clk) disable iff (reset)
+    completion_only_when_dispatched: assert property (@(posedge clk) disable iff (reset || !checks_on)
         (done & ~dispatched) == '0);
 
     for (genvar b = 0; b < 4; b++) begin : gen_head_check
-        head_done_matches: assert property (@(posedge clk) disable iff (reset)
+        head_done_matches: assert property (@(posedge clk) disable iff (reset || !checks_on)
             head_done[b] == done[b][bank_word[b]]);
     end
 
-    release_lanes_from_lane_zero: assert property (@(posedge clk) disable iff (reset)
+    release_lanes_from_lane_zero: assert property (@(posedge clk) disable iff (reset || !checks_on)
         (clear_valid & (clear_valid + 4'd1)) == '0);
 
     for (genvar b = 0; b < 4; b++) begin : gen_bank_check
-        bank_word_follows_pointer: assert property (@(posedge clk) disable iff (reset)
+        bank_word_follows_pointer: assert property (@(posedge clk) disable iff (reset || !checks_on)
             bank_word[b] == expected_word[b]);
-        descriptor_read_not_overwritten: assert property (@(posedge clk) disable iff (reset)
+        descriptor_read_not_overwritten: assert property (@(posedge clk) disable iff (reset || !checks_on)
             !(write_enable[b] && bank_retires[b] && write_address[b] == bank_word[b]));
-        dispatch_lane_carries_group: assert property (@(posedge clk) disable iff (reset)
+        dispatch_lane_carries_group: assert property (@(posedge clk) disable iff (reset || !checks_on)
             !dispatched_valid[b] || dispatched_tag[b][1:0] == 2'(b));
-        dispatched_once: assert property (@(posedge clk) disable iff (reset)
+        dispatched_once: assert property (@(posedge clk) disable iff (reset || !checks_on)
             !dispatched_valid[b] || !dispatched[b][dispatched_tag[b][7:2]]);
     end
 
     for (genvar k = 0; k < 4; k++) begin : gen_lane_check
-        descriptor_tag_in_flight: assert property (@(posedge clk) disable iff (reset)
+        descriptor_tag_in_flight: assert property (@(posedge clk) disable iff (reset || !checks_on)
             !i2_valid[k] || 9'(i2_tag[k] - retire_pointer) < 9'd256);
     end
 

@@ -151,10 +151,13 @@ module clapboard_wait_pool #(
         assign entry_group[e] = entry_tag[e][1:0];
     end
 
-    // oldest ready entry per group
-    logic [DEPTH-1:0] request;
+    // oldest ready entry per group, chosen a cycle ahead
+    // The select is registered to keep the age matrix and the payload mux in separate cycles. An
+    // entry that leaves in this cycle is kept out of the next choice.
+    logic [DEPTH-1:0]      request;
+    logic [3:0][DEPTH-1:0] oldest_next;
 
-    assign request = valid & entry_ready;
+    assign request = valid & entry_ready & ~leave;
 
     clapboard_age_matrix #(
         .DEPTH (DEPTH)
@@ -164,16 +167,20 @@ module clapboard_wait_pool #(
         .write   (write),
         .request (request),
         .group   (entry_group),
-        .oldest  (oldest)
+        .oldest  (oldest_next)
     );
 
-    // the request gates each term, so an idle entry's unreset tag never reaches a group
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            oldest <= '0;
+        end else begin
+            oldest <= oldest_next;
+        end
+    end
+
     always_comb begin
         for (int g = 0; g < 4; g++) begin
-            group_ready[g] = 1'b0;
-            for (int e = 0; e < DEPTH; e++) begin
-                group_ready[g] = group_ready[g] | (request[e] & (entry_group[e] == 2'(g)));
-            end
+            group_ready[g] = |oldest[g];
         end
     end
 
@@ -191,34 +198,52 @@ module clapboard_wait_pool #(
         end
     end
 
+    // checks, which start after the first reset
+    logic checks_on;
+
+    initial begin
+        checks_on = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     // invariants
     for (genvar r = 0; r < 4; r++) begin : gen_rank_check
-        insert_finds_free_entry: assert property (@(posedge clk) disable iff (reset)
+        insert_finds_free_entry: assert property (@(posedge clk) disable iff (reset || !checks_on)
             !rank_enter[r] || (pick[r] & ~valid) != '0);
     end
 
     for (genvar r = 1; r < 4; r++) begin : gen_pick_check
         for (genvar q = 0; q < r; q++) begin : gen_lower_rank
-            picks_are_distinct: assert property (@(posedge clk) disable iff (reset)
+            picks_are_distinct: assert property (@(posedge clk) disable iff (reset || !checks_on)
                 !rank_present[r] || (pick[q] & pick[r]) == '0);
         end
     end
 
     for (genvar g = 0; g < 4; g++) begin : gen_group_check
-        oldest_is_one_hot: assert property (@(posedge clk) disable iff (reset)
+        oldest_is_one_hot: assert property (@(posedge clk) disable iff (reset || !checks_on)
             (oldest[g] & (oldest[g] - 1'b1)) == '0);
     end
 
-    write_only_free_entries: assert property (@(posedge clk) disable iff (reset)
+    for (genvar g = 0; g < 4; g++) begin : gen_choice_check
+        chosen_entry_is_valid: assert property (@(posedge clk) disable iff (reset || !checks_on)
+            (oldest[g] & ~valid) == '0);
+    end
+
+    write_only_free_entries: assert property (@(posedge clk) disable iff (reset || !checks_on)
         (write & valid) == '0);
 
-    enter_only_written_entries: assert property (@(posedge clk) disable iff (reset)
+    enter_only_written_entries: assert property (@(posedge clk) disable iff (reset || !checks_on)
         (enter & ~write) == '0);
 
     for (genvar e = 0; e < DEPTH; e++) begin : gen_entry_check
-        entry_not_retired: assert property (@(posedge clk) disable iff (reset)
+        entry_not_retired: assert property (@(posedge clk) disable iff (reset || !checks_on)
             !valid[e] || 9'(entry_tag[e] - retire_pointer) < 9'd256);
-        entry_waits_on_older_tag: assert property (@(posedge clk) disable iff (reset)
+        entry_waits_on_older_tag: assert property (@(posedge clk) disable iff (reset || !checks_on)
             !(valid[e] && entry_wait[e]) || 9'(entry_tag[e] - entry_wait_tag[e] - 9'd1) < 9'd255);
     end
 
