@@ -141,7 +141,7 @@ Valid bits and owner flags
 A valid bit for each of the 1,024 positions is held in flip-flops, beside a 256-bit owner flag. A set owner flag says that its tag is still the recorded writer of its position. The rules are:
 
 * A lookup that writes its position sets the valid bit and its own owner flag, and clears the owner flag of the record's writer if the record was valid. Only the youngest writer of a position within a group does this.
-* When a tag retires with its owner flag set, the valid bit of the position named in its descriptor is cleared one cycle later, when the descriptor has been read.
+* One cycle after a tag retires, when its descriptor has been read, its owner flag is tested, and if it is set the valid bit of the position named in the descriptor is cleared. The flag is tested then and not at the retire edge, because a writer that replaces the tag at the retire edge clears the flag at that edge, and a test at the retire edge would then remove the new writer's valid bit.
 * A set from stage S wins over a release clear of the same position at the same edge.
 * Every block writes its own owner flag in stage S, set if it is the youngest writer of its position in the group and cleared otherwise. A reused tag's flag is therefore cleared before its new block can be replaced or retire, which is as early as anything reads it.
 * Reset clears every valid bit and owner flag.
@@ -205,7 +205,7 @@ Retire
 Completions
 -----------
 
-Completion lanes are registered, then set bits in a 256-bit completion map. Each tag also has a dispatched bit, set at the dispatch handshake. A completion sets the completion bit of its tag only if the tag's dispatched bit is set, so a completion of a tag that has not been dispatched, or has retired, is ignored. A second completion of a tag changes nothing. A completion presented while reset is active is ignored.
+Completion lanes are registered, then set bits in a 256-bit completion map. Each tag also has a dispatched bit, set at the dispatch handshake. A completion sets the completion bit of its tag only if the tag's dispatched bit is set, so a completion of a tag that has not been dispatched, or has retired, is ignored. A second completion of a tag changes nothing. A completion presented while reset is active is ignored. When a tag retires at the edge at which a duplicate completion of it would be applied, the retirement wins and both bits are cleared, because otherwise the completion bit would stand for the tag's next block, which would then retire without having run.
 
 Release
 -------
