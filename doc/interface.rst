@@ -264,7 +264,7 @@ A completion lane is taken at every edge at which ``cpl_valid[i]`` is high; ther
 Release
 =======
 
-Blocks are released in tag order, lane 0 first, up to four per clock, once each block and every older block have completed. A released block's tag can be given out again. The release of a block is presented on ``rel_valid`` at least three edges after the edge that registers its completion. There is no ready, and the tile buffer needs no tag, because the order is fixed. Lanes of one cycle are filled from lane 0 without gaps.
+Blocks are released in tag order, lane 0 first, up to four per clock, once each block and every older block have completed. A released block's tag can be given out again. The release of a block is presented on ``rel_valid`` at least three edges after the edge that registers its completion. There is no ready, and the tile buffer needs no tag, because the order is fixed. Lanes of one cycle are filled from lane 0 without gaps. While ``rel_valid[i]`` is low, ``rel_data[i]`` holds the last block released on lane ``i`` (undefined before the first one), so idle lanes do not toggle.
 
 Collisions
 ==========
