@@ -170,7 +170,7 @@ The wait pool has ``WAIT_DEPTH`` entries of flip-flops (48 to 96 are accepted, a
 
 An entry is ready when its wait flag is clear or its wait tag has retired. With 9-bit tags the test is the sign of ``wait_tag - retire_pointer``. Each entry registers its ready bit, which delays a wake-up by one cycle and never makes one early.
 
-An age matrix orders the entries. An entry that enters is younger than every entry present. Blocks reach stage D in tag order, so age order is tag order. Entries that enter together hold consecutive tags, which lie in different groups, so their order among themselves is never used. For each dispatch lane ``g``, the oldest-ready select picks the oldest ready entry whose tag is in group ``g``. The choice is registered, so that the age matrix and the payload multiplexer lie in different cycles. It is made one cycle ahead from the entries that are ready and do not leave the pool in that cycle. An entry therefore leaves the pool at the earliest two cycles after it becomes ready, and an entry that becomes ready in the cycle in which a younger one is chosen waits one more cycle.
+An age matrix orders the entries. An entry that enters is younger than every entry present. Blocks reach stage D in tag order, so age order is tag order. Entries that enter together hold consecutive tags, which lie in different groups, so their order among themselves is never used. For each dispatch lane ``g``, the oldest-ready select picks the oldest ready entry whose tag is in group ``g``.
 
 A freed entry can take a new block from the second cycle after it is freed. The pool credit returns one cycle after the dispatch load for that reason.
 

@@ -151,13 +151,10 @@ module clapboard_wait_pool #(
         assign entry_group[e] = entry_tag[e][1:0];
     end
 
-    // oldest ready entry per group, chosen a cycle ahead
-    // The select is registered to keep the age matrix and the payload mux in separate cycles. An
-    // entry that leaves in this cycle is kept out of the next choice.
-    logic [DEPTH-1:0]      request;
-    logic [3:0][DEPTH-1:0] oldest_next;
+    // oldest ready entry per group
+    logic [DEPTH-1:0] request;
 
-    assign request = valid & entry_ready & ~leave;
+    assign request = valid & entry_ready;
 
     clapboard_age_matrix #(
         .DEPTH (DEPTH)
@@ -167,20 +164,16 @@ module clapboard_wait_pool #(
         .write   (write),
         .request (request),
         .group   (entry_group),
-        .oldest  (oldest_next)
+        .oldest  (oldest)
     );
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            oldest <= '0;
-        end else begin
-            oldest <= oldest_next;
-        end
-    end
-
+    // the request gates each term, so an idle entry's unreset tag never reaches a group
     always_comb begin
         for (int g = 0; g < 4; g++) begin
-            group_ready[g] = |oldest[g];
+            group_ready[g] = 1'b0;
+            for (int e = 0; e < DEPTH; e++) begin
+                group_ready[g] = group_ready[g] | (request[e] & (entry_group[e] == 2'(g)));
+            end
         end
     end
 
@@ -227,11 +220,6 @@ module clapboard_wait_pool #(
     for (genvar g = 0; g < 4; g++) begin : gen_group_check
         oldest_is_one_hot: assert property (@(posedge clk) disable iff (reset || !checks_on)
             (oldest[g] & (oldest[g] - 1'b1)) == '0);
-    end
-
-    for (genvar g = 0; g < 4; g++) begin : gen_choice_check
-        chosen_entry_is_valid: assert property (@(posedge clk) disable iff (reset || !checks_on)
-            (oldest[g] & ~valid) == '0);
     end
 
     write_only_free_entries: assert property (@(posedge clk) disable iff (reset || !checks_on)
