@@ -1,0 +1,75 @@
+BUILD     ?= build
+NUM_CORES ?= 8
+
+FLOW_DIR     := $(abspath flow)
+FLOW_WORK    := $(abspath $(BUILD)/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/clapboard/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/clapboard/base
+FLOW_SDC     := $(FLOW_WORK)/clapboard.sdc
+FLOW_KIT     := $(BUILD)/kit/kit_additions.tcl
+PLACED_ODB   := $(FLOW_RESULTS)/3_place.odb
+PLACED_DEF   := $(FLOW_RESULTS)/3_place.def
+
+# The platform overwrites DONT_USE_CELLS in its own config, so it is given here.
+# DFFHQx4 has no scan twin, clock gates stay as the RTL sizes them, and RVT is
+# read only for the port drivers. Synthesis maps to LVT alone; SLVT is left to
+# timing repair.
+FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+	KIT_DIR=$(abspath $(BUILD)/kit) SDC_FILE=$(FLOW_SDC) NUM_CORES=$(NUM_CORES)
+FLOW_MAKE  = $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+SYNTH_MAKE = $(FLOW_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+FLOORPLAN_HOOKS := $(addprefix $(FLOW_DIR)/,config.mk floorplan.tcl scan_swap.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
+PLACE_HOOKS     := $(addprefix $(FLOW_DIR)/,config.mk scan_enable.tcl place_repair.tcl)
+
+# Reruns a stage from scratch when a hook it sources is newer than its result.
+flow_stale = [ -n "$$(find $(2) -newer $(1) 2>/dev/null)" ]
+
+.PHONY: synth floorplan place flow-clean-synth floorplan-test
+
+# The flow copies the SDC into its results, so it gets a wrapper that sources
+# the real one by path. The slow corner is timed with the aging derate.
+$(FLOW_SDC): constraints/clapboard_func.sdc constraints/clapboard_common.sdc
+	mkdir -p $(@D)
+	printf 'set ::SIGNOFF_MODE func\nset ::SIGNOFF_CORNER SS_aged\nsource %s\n' \
+	  $(abspath constraints/clapboard_func.sdc) > $@
+
+synth: $(FLOW_SDC) $(FLOW_KIT)
+	$(SYNTH_MAKE) synth
+	[ $(FLOW_REPORTS)/synth_cell_count.txt -nt $(FLOW_RESULTS)/1_synth.odb ] || \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
+
+floorplan: synth
+	if $(call flow_stale,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOORPLAN_HOOKS)); then $(FLOW_MAKE) clean_floorplan; fi
+	$(FLOW_MAKE) floorplan
+
+place: floorplan
+	if $(call flow_stale,$(PLACED_ODB),$(PLACE_HOOKS)); then $(FLOW_MAKE) clean_place; fi
+	$(FLOW_MAKE) place
+	[ $(PLACED_DEF) -nt $(PLACED_ODB) ] && [ $(PLACED_DEF) -nt $(FLOW_DIR)/place_report.tcl ] || \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+
+# synthesis settings, and the mode and corner of the SDC wrapper, take effect after this
+flow-clean-synth:
+	$(SYNTH_MAKE) clean_synth
+
+# Each bad input must fail the check on the line that its "# expect:" gives.
+# A settings file is checked against the bad floorplan.
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*)
+
+floorplan-test:
+	@mkdir -p $(FLOW_WORK)/tests
+	@for input in $(FLOORPLAN_CASES); do \
+	  log=$(FLOW_WORK)/tests/$$(basename $$input).log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$input); \
+	  db=$$input; config=$(FLOW_DIR)/config.mk; \
+	  if [ $${input%.mk} != $$input ]; then db=tests/cases/floorplan_pin_side.def; config=$$input; fi; \
+	  if CHECK_DB=$$db CHECK_CONFIG=$$config openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$input: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -E "^$$expect" $$log || { echo "$$input: no line matches '$$expect', see $$log"; exit 1; }; \
+	done
