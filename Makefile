@@ -23,13 +23,14 @@ include scripts/checks/checks.mk
 
 # checks that CI runs on every landing
 bench:
-	signoff run signoff/clapboard.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/clapboard.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 early: place
-	signoff run signoff/clapboard.toml --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+	signoff run signoff/clapboard.toml --early $(PLACED_ODB) -j $(THREADS) --out $(BUILD)/signoff/early
 
 floorplan-check: place
-	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+	CHECK_DB=$(PLACED_ODB) CHECK_FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 ci: bench kit-test floorplan-test place early floorplan-check
 

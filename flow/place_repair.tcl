@@ -2,3 +2,6 @@
 # tree, so that placed slack is judged after sizing and Vt swaps.
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# repair buffers and resized cells join the supplies
+global_connect

@@ -307,6 +307,18 @@ if {[catch {
   report scan_flops [expr {$scan > 0 && ![llength $plain] && ![llength $unlinked]}] \
     "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $unlinked] with SE off scan_en or SI open [lrange $unlinked 0 2]"
 
+  # supplies
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+  report supplies [expr {![llength $open]}] "[llength $open] supply pins off a net of their kind [lrange $open 0 2]"
+
   # settings
   set wrong {}
   set signal_layers {}
