@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # synthesized area
-# Flops are counted at the size of their scan twins, because the swap follows in this stage.
+# flops are counted at the size of their scan twins, because the swap follows in this stage.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -10,7 +10,7 @@ FLOW_KIT     := $(BUILD)/kit/kit_additions.tcl
 PLACED_ODB   := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF   := $(FLOW_RESULTS)/3_place.def
 
-# The platform overwrites DONT_USE_CELLS in its own config, so it is given here.
+# the platform overwrites DONT_USE_CELLS in its own config, so it is given here.
 # DFFHQx4 has no scan twin, clock gates stay as the RTL sizes them, and RVT is
 # read only for the port drivers. Synthesis maps to LVT alone; SLVT is left to
 # timing repair.
@@ -26,12 +26,12 @@ SYNTH_MAKE = $(FLOW_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 FLOORPLAN_HOOKS := $(addprefix $(FLOW_DIR)/,config.mk floorplan.tcl scan_swap.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
 PLACE_HOOKS     := $(addprefix $(FLOW_DIR)/,config.mk scan_enable.tcl place_repair.tcl)
 
-# Reruns a stage from scratch when a hook it sources is newer than its result.
+# reruns a stage from scratch when a hook it sources is newer than its result.
 flow_stale = [ -n "$$(find $(2) -newer $(1) 2>/dev/null)" ]
 
 .PHONY: synth floorplan place flow-clean-synth floorplan-test
 
-# The flow copies the SDC into its results, so it gets a wrapper that sources
+# the flow copies the SDC into its results, so it gets a wrapper that sources
 # the real one by path. The slow corner is timed with the aging derate.
 $(FLOW_SDC): constraints/clapboard_func.sdc constraints/clapboard_common.sdc
 	mkdir -p $(@D)
@@ -57,7 +57,7 @@ place: floorplan
 flow-clean-synth:
 	$(SYNTH_MAKE) clean_synth
 
-# Each bad input must fail the check on the line that its "# expect:" gives.
+# each bad input must fail the check on the line that its "# expect:" gives.
 # A settings file is checked against the bad floorplan.
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*)
 

@@ -35,7 +35,7 @@ set master [[lindex $records 0] getMaster]
 set macro_width [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
 
-# The lower-left corner goes on the row grid and on a multiple of the M4 pitch,
+# the lower-left corner goes on the row grid and on a multiple of the M4 pitch,
 # so that the macro's M4 pins stay on the router's tracks.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
@@ -44,7 +44,7 @@ set rows 1
 while {($rows * [$site getHeight]) % $m4_pitch} { incr rows }
 set grid_y [ord::dbu_to_microns [expr {$rows * [$site getHeight]}]]
 
-# Pins are on the macro's west edge, MY turns them to the east. The macro
+# pins are on the macro's west edge, MY turns them to the east. The macro
 # width is no multiple of the site, so x is rounded up onto the site grid.
 proc put_macro {inst x y orientation site_width} {
   set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
@@ -53,7 +53,7 @@ proc put_macro {inst x y orientation site_width} {
   return [ord::dbu_to_microns [[$inst getBBox] xMax]]
 }
 
-# Descriptor banks stand on the south core edge in the east half with their
+# descriptor banks stand on the south core edge in the east half with their
 # pins to the east. The channels between them are too narrow for rows with
 # taps, so they carry wires only; the release logic lies east of the last bank.
 set core_width [expr {$core_x1 - $core_x0}]
@@ -75,7 +75,7 @@ foreach inst $descriptors {
   }
 }
 
-# Scoreboard banks stand in a row across the west half, flush with the west
+# scoreboard banks stand in a row across the west half, flush with the west
 # core edge and clear of the descriptor rows, as two pairs whose pin edges
 # face a logic channel: banks 0 and 1, banks 2 and 3.
 set channel [expr {($core_width / 2.0 - 4 * ($macro_width + $site_width)) / 2.0}]

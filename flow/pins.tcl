@@ -28,7 +28,7 @@ proc bus_pins {name width} {
   return $names
 }
 
-# Puts the pins in order from start to end (end may lie below start) along
+# puts the pins in order from start to end (end may lie below start) along
 # one edge, each on a routing track of the layer and evenly spread.
 proc spread_pins {names layer_name edge start end} {
   set block [ord::get_db_block]

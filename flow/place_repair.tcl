@@ -1,4 +1,4 @@
-# Setup repair at placement, as the flow otherwise does only after the clock
+# setup repair at placement, as the flow otherwise does only after the clock
 # tree, so that placed slack is judged after sizing and Vt swaps.
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Violating paths by the units they start and end in, so that the RTL can be
+# violating paths by the units they start and end in, so that the RTL can be
 # mended where the logic is too deep. Path ends are read before any other
 # timing query, which would free them. Scan inputs repeat their flop's D path
 # until the chains are stitched, so they are counted apart.

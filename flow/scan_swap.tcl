@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Every plain flop becomes its scan twin of the same drive and Vt, under the
+# every plain flop becomes its scan twin of the same drive and Vt, under the
 # same name. SI takes the flop's own D until the chains are stitched after
 # global placement, so the netlist keeps its function whatever scan_en does.
 set swapped {}
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   dict incr swapped [$twin getName]
 }
 
-# Scan enable tree in groups of flops by name, so that no net of ten thousand
+# scan enable tree in groups of flops by name, so that no net of ten thousand
 # pins reaches the placer and repair_design, which stall on it. The buffers
 # and their nets are dont_touch through global placement, which would remove
 # them, and follow their loads there.

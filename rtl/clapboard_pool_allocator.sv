@@ -86,7 +86,7 @@ module clapboard_pool_allocator #(
     assign top_first = free & ~one_above;
     assign top_second = free & one_above & ~two_above;
 
-    // With n free entries the first n picks are distinct, and the pool credit never presents more
+    // with n free entries the first n picks are distinct, and the pool credit never presents more
     // blocks than free entries. Picks 2 and 3 are not in index order, which is harmless because
     // blocks written together hold consecutive tags and never share a group.
     assign pick[0] = bottom_first;

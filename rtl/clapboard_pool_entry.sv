@@ -63,7 +63,7 @@ module clapboard_pool_entry (
         wait_tag <= wait_tag_in;
     end
 
-    // The ready bit is computed from the live retire pointer and registered, which is the same
+    // the ready bit is computed from the live retire pointer and registered, which is the same
     // as testing against a copy of the pointer one cycle late.
     logic wait_retired;
 

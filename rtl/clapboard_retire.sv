@@ -42,7 +42,7 @@ module clapboard_retire (
         completion_tag <= cpl_tag;
     end
 
-    // Completion and dispatched bits are kept per bank (tag[1:0]) and word (tag[7:2]). Every bank
+    // completion and dispatched bits are kept per bank (tag[1:0]) and word (tag[7:2]). Every bank
     // has its own word pointer, the word of its oldest tag not yet retired.
     logic [3:0][63:0] done;
     logic [3:0][63:0] dispatched;
@@ -135,7 +135,7 @@ module clapboard_retire (
         end
     end
 
-    // The completion bit at each bank's head word is registered a cycle ahead, so the retire
+    // the completion bit at each bank's head word is registered a cycle ahead, so the retire
     // count comes from flops rather than from a 64:1 select.
     logic [3:0] head_stays;
     logic [3:0] head_advances;

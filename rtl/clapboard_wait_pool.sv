@@ -72,7 +72,7 @@ module clapboard_wait_pool #(
         end
     end
 
-    // Every pick of a present rank takes the payload, age and ready bit of its block, whether or
+    // every pick of a present rank takes the payload, age and ready bit of its block, whether or
     // not the block enters. The entry is free either way, and only the valid bit then waits for
     // dsp_ready, which keeps the late input away from the clock gates and the age matrix.
     logic [DEPTH-1:0]      valid;
@@ -95,7 +95,7 @@ module clapboard_wait_pool #(
         end
     end
 
-    // Picks are made a cycle ahead from entries neither valid nor written. An entry freed at an
+    // picks are made a cycle ahead from entries neither valid nor written. An entry freed at an
     // edge is therefore picked from the second cycle after it, which the late pool credit covers.
     logic [3:0][DEPTH-1:0] pick_next;
 

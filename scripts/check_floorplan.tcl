@@ -32,7 +32,7 @@ proc area_um2 {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# Reads an .odb or a .def and returns its block. A second database gets a
+# reads an .odb or a .def and returns its block. A second database gets a
 # dbDatabase of its own.
 proc load_block {path} {
   if {![file readable $path]} { error "$path cannot be read" }
@@ -55,7 +55,7 @@ proc load_block {path} {
   return [[$db getChip] getBlock]
 }
 
-# Settings as make would see them, for plain NAME = VALUE lines; $(NAME) is expanded.
+# settings as make would see them, for plain NAME = VALUE lines; $(NAME) is expanded.
 proc read_settings {path} {
   set settings {}
   set channel [open $path]
@@ -188,7 +188,7 @@ if {[catch {
   report macro_placement [expr {![llength $misplaced]}] \
     "[llength $macros] macros checked, [llength $misplaced] misplaced [lrange $misplaced 0 3]"
 
-  # The pin edge is the side of the macro that its signal pins lie on. A
+  # the pin edge is the side of the macro that its signal pins lie on. A
   # descriptor bank faces east; a record bank faces a channel of rows at least
   # as wide as a tap row needs, free of other macros.
   set wrong {}

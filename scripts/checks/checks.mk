@@ -23,7 +23,7 @@ SLEW_RUNS      := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES
 .PHONY: own-checks own-checks-test check-clock-slew check-clock-tree check-slvt-share check-clock-layers \
 	check-utilization check-four-state check-scan-shift
 
-# Runs command 2 as check 1, keeps its whole output in a log and shows the
+# runs command 2 as check 1, keeps its whole output in a log and shows the
 # check's own lines. The check's exit status is kept.
 run_check = mkdir -p $(CHECKS_DIR); \
 	$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
@@ -71,7 +71,7 @@ check-scan-shift:
 	@$(call run_check,scan_shift,CHECK_NETLIST=$(SCAN_NETLIST) CHECK_CHAINS=$(SCAN_CHAINS) CHECK_DIR=$(CHECKS_DIR)/scan_shift \
 	  tclsh scripts/checks/scan_shift.tcl)
 
-# Every check must fail on its bad input with a FAIL line of its own, and a
+# every check must fail on its bad input with a FAIL line of its own, and a
 # check that cannot run fails this test too. The good scan netlist must pass,
 # and a chain list with an unparsed line must stop the scan check.
 TEST_DIR   := $(CHECKS_DIR)/test

@@ -28,7 +28,7 @@ if {[catch {
   }
   if {![dict size $sinks]} { cannot_run "the design holds no register" }
 
-  # Late latency of the rising edge, from the clock edge at the port. Skew is
+  # late latency of the rising edge, from the clock edge at the port. Skew is
   # taken between late latencies, so derates act alike on every branch. The
   # timer's own summary goes to the log and runs the arrival search.
   report_clock_latency

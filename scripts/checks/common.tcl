@@ -77,7 +77,7 @@ proc read_mode_sdc {mode corner} {
   set_propagated_clock [all_clocks]
 }
 
-# The kit's cell models are RVT only; each flavour gets a renamed copy under
+# the kit's cell models are RVT only; each flavour gets a renamed copy under
 # dir. Their primitives are guarded, so the copies compile together. Taps,
 # fill and decap come from the platform's empty modules.
 proc cell_models {dir} {
@@ -100,7 +100,7 @@ proc cell_models {dir} {
   return $files
 }
 
-# Compiles with Icarus and simulates with a time-out. Every PASS or FAIL
+# compiles with Icarus and simulates with a time-out. Every PASS or FAIL
 # line of the testbench becomes an item.
 proc simulate {dir top sources plusargs timeout} {
   set log $dir/$top.log

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 set here [file dirname [file normalize [info script]]]
 set dir [input CHECK_DIR build/checks/four_state]
 
-# The flow's netlist, or its first synthesis result before that. Icarus
+# the flow's netlist, or its first synthesis result before that. Icarus
 # cannot read the RTL (it takes no variable index into a packed array in a
 # loop), so the netlist is the only model simulated here.
 set netlist [input CHECK_NETLIST [expr {[file exists $results/1_synth.v] ? "$results/1_synth.v" : "$results/1_2_yosys.v"}]]

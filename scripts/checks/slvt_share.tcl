@@ -3,7 +3,7 @@ set check_name slvt_share
 source [file join [file dirname [info script]] common.tcl]
 set limit 28.0
 
-# Standard cells are counted, buffers and clock cells too. Fill, decap (both
+# standard cells are counted, buffers and clock cells too. Fill, decap (both
 # LEF class CORE SPACER on ASAP7) and taps are left out, and so are macros.
 if {[catch {
   read_design [input CHECK_DB $results/6_final.odb]
