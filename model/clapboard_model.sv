@@ -105,6 +105,10 @@ package clapboard_model_pkg;
         int         held[4];
         int         last_low[4];
 
+        // release lanes keep their last block while idle, across reset too
+        logic [31:0] last_release[4];
+        bit          release_seen[4];
+
         // deadlines
         int         bound_queue[$];
         int         exact_queue[$];
@@ -162,6 +166,7 @@ package clapboard_model_pkg;
             stat_order_checked = 0;
             stat_exact      = 0;
             cycle           = 0;
+            release_seen    = '{0, 0, 0, 0};
             reset_state();
         endfunction
 
@@ -357,6 +362,21 @@ package clapboard_model_pkg;
                 last_progress = c;
             end
             if (inflight() > stat_inflight_max) stat_inflight_max = inflight();
+        endfunction
+
+        // rel_data of an idle lane, checked in every cycle
+        function void check_release_hold(logic [3:0] valid, logic [127:0] data);
+            for (int lane = 0; lane < 4; lane++) begin
+                logic [31:0] seen = data[32*lane +: 32];
+                if (valid[lane]) begin
+                    last_release[lane] = seen;
+                    release_seen[lane] = 1'b1;
+                end else if (release_seen[lane] && seen !== last_release[lane]) begin
+                    error($sformatf("rel_data[%0d] changed from %h to %h while rel_valid[%0d] is low",
+                                    lane, last_release[lane], seen, lane));
+                    last_release[lane] = seen;
+                end
+            end
         endfunction
 
         // dispatch lanes seen in a cycle

@@ -98,6 +98,7 @@ module clapboard_tb;
     int          drop_gap      = 0;
     int          drop_count    = 0;
     int          last_drop[4]  = '{-1000, -1000, -1000, -1000};
+    logic [3:0]  ready_low     = '0;
 
     // shader array
     typedef struct {
@@ -118,6 +119,7 @@ module clapboard_tb;
     int          zero_delay_count   = 0;
     int          reset_junk         = 0;
     int          delay_of[int];
+    int          extra_tags[int][$];
 
     // beat under construction
     logic [3:0]  beat_valid;
@@ -146,6 +148,7 @@ module clapboard_tb;
                 end
             endcase
         end
+        dsp_ready &= ~ready_low;
     endfunction
 
     function automatic int pick_delay();
@@ -222,6 +225,21 @@ module clapboard_tb;
             lane_count++;
         end
 
+        // extra completions taken at the coming edge
+        if (extra_tags.exists(cycle + 1)) begin
+            foreach (extra_tags[cycle + 1][i]) begin
+                if (lane_count == 4) begin
+                    bench_error($sformatf("no free completion lane for tag %0d at edge %0d",
+                                          extra_tags[cycle + 1][i], cycle + 1));
+                    break;
+                end
+                cpl_valid[order[lane_count]]      = 1'b1;
+                cpl_tag[8*order[lane_count] +: 8] = 8'(extra_tags[cycle + 1][i]);
+                lane_count++;
+            end
+            extra_tags.delete(cycle + 1);
+        end
+
         // junk on the free lanes
         for (int k = lane_count; k < 4; k++) begin
             int kind;
@@ -249,6 +267,7 @@ module clapboard_tb;
     // outputs of the cycle, seen at the falling edge
     task automatic observe();
         model.cycle = cycle;
+        if (cycle >= 2) model.check_release_hold(rel_valid, rel_data);
         if (!rst_now && req_ready != 4'b0)
             model.error($sformatf("req_ready %b after an edge with rst_n low", req_ready));
         else if (rst_now && !rst_before && cycle >= 2 && req_ready != 4'hf)
@@ -676,10 +695,168 @@ module clapboard_tb;
         rate = real'(taken) / real'(cycles);
     endtask
 
+    // wait pool filled to its credit by readers of eight held writers, two in each bank, with some
+    // lanes of a beat hazard-free. the oldest writer then completes so that its readers leave from
+    // scattered entries, and its successor comes with up to three other blocks, so the next beats
+    // enter with their tags shifted against the lanes
+    task automatic pool_churn(int cycles, int slot, output int refills, output int full);
+        int writers[$];
+        int writer_position[int];
+        int new_bank    = -1;
+        int low_run     = 0;
+        int fill_lowest = WAIT_DEPTH;
+        refills = 0;
+        full    = 0;
+        quiesce();
+        for (int round = 0; round < 2; round++) begin
+            int first = model.blocks.size();
+            beat_clear();
+            for (int lane = 0; lane < 4; lane++) free_block(lane, slot, slot, lane);
+            for (int lane = 0; lane < 4; lane++) begin
+                if (!beat_block[lane]) bench_error($sformatf("no free position in bank %0d of slot %0d", lane, slot));
+                writer_position[first + lane] = beat_slot[lane] * 64 + beat_index[lane];
+                beat_lane[lane][57:52] = 6'h00;
+                beat_lane[lane][63:58] = 6'h01;
+                writers.push_back(first + lane);
+            end
+            send();
+            for (int lane = 0; lane < 4; lane++) hold[first + lane] = 1'b1;
+        end
+
+        for (int t = 0; t < cycles; t++) begin
+            int first = model.blocks.size();
+            bit writer_beat = 1'b0;
+            if (low_run >= 4 && new_bank < 0) begin
+                int oldest = writers.pop_front();
+                int parked = 0;
+                for (int uid = model.release_ptr; uid < model.blocks.size(); uid++) parked += model.blocks[uid].shown < 0;
+                if (parked < fill_lowest) fill_lowest = parked;
+                if (parked >= WAIT_DEPTH - 6) full++;
+                release_hold(oldest, 1);
+                new_bank = bank_of(writer_position[oldest] % 64);
+                low_run  = 0;
+                refills++;
+            end
+            if (req_ready[0]) begin
+                beat_clear();
+                if (new_bank >= 0) begin
+                    int pads = urange(0, 3);
+                    int lane = urange(0, pads);
+                    int bank = 0;
+                    free_block(lane, slot, slot, new_bank);
+                    if (beat_block[lane]) begin
+                        beat_lane[lane][57:52] = 6'h00;
+                        beat_lane[lane][63:58] = 6'h01;
+                        writer_beat = 1'b1;
+                        for (int k = 0; k <= pads; k++) begin
+                            if (k == lane) continue;
+                            if (bank == new_bank) bank++;
+                            free_block(k, 0, slot - 1, bank);
+                            bank++;
+                        end
+                    end
+                end
+                if (!writer_beat) begin
+                    int banks[$] = '{0, 1, 2, 3};
+                    beat_clear();
+                    shuffle(banks);
+                    for (int lane = 0; lane < 4; lane++) begin
+                        int in_bank[$] = writers.find(uid) with (bank_of(writer_position[uid] % 64) == banks[lane]);
+                        if (in_bank.size() > 0 && chance(75)) begin
+                            int position = writer_position[in_bank[urange(0, in_bank.size() - 1)]];
+                            put_block(lane, position / 64, position % 64, 6'h01, 6'h00);
+                        end else free_block(lane, 0, slot - 1, banks[lane]);
+                    end
+                end
+                present();
+                low_run = 0;
+            end else low_run++;
+            tick();
+            if (beat_taken && writer_beat) begin
+                int uid = first;
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (!beat_block[lane]) continue;
+                    if (beat_slot[lane] == slot) begin
+                        writers.push_back(uid);
+                        writer_position[uid] = beat_slot[lane] * 64 + beat_index[lane];
+                        hold[uid] = 1'b1;
+                    end
+                    uid++;
+                end
+                new_bank = -1;
+            end
+        end
+        release_all_holds();
+        quiesce();
+        $display("pool churn: %0d refills, %0d of them with %0d or more blocks parked, at least %0d", refills, full,
+                 WAIT_DEPTH - 6, fill_lowest);
+    endtask
+
+    // from an empty pool, depth readers of one held writer park first, then the lanes of subset in a
+    // beat whose first tag has the given low bits park behind an older held writer
+    task automatic pool_entry_case(int depth, int alignment, logic [3:0] subset);
+        int slot = 15;
+        int index[2];
+        int first;
+        int bank;
+        int waiting[$];
+        quiesce();
+        beat_clear();
+        free_block(0, slot, slot, 0);
+        free_block(1, slot, slot, 1);
+        if (!beat_block[0] || !beat_block[1]) bench_error("no free position for the writers");
+        for (int lane = 0; lane < 2; lane++) begin
+            index[lane] = beat_index[lane];
+            beat_lane[lane][57:52] = 6'h00;
+            beat_lane[lane][63:58] = 6'h01;
+        end
+        first = model.blocks.size();
+        send();
+        hold[first]     = 1'b1;
+        hold[first + 1] = 1'b1;
+
+        for (int parked = 0; parked < depth; parked += 4) begin
+            beat_clear();
+            for (int lane = 0; lane < 4 && parked + lane < depth; lane++) put_block(lane, slot, index[1], 6'h01, 6'h00);
+            send();
+        end
+        if (model.taken_count() % 4 != alignment) begin
+            beat_clear();
+            for (int lane = 0; lane < (alignment - model.taken_count() % 4 + 4) % 4; lane++) free_block(lane, 0, 14, lane);
+            send();
+        end
+        beat_clear();
+        bank = 1;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (subset[lane]) begin
+                waiting.push_back(model.blocks.size() + lane);
+                put_block(lane, slot, index[0], 6'h01, 6'h00);
+            end else free_block(lane, 0, 14, bank++);
+            if (!beat_block[lane]) bench_error($sformatf("no block for lane %0d", lane));
+        end
+        send();
+        idle(6);
+        release_hold(first, 1);
+        foreach (waiting[k]) wait_dispatched(waiting[k]);
+        release_hold(first + 1, 1);
+    endtask
+
+    task automatic pool_entry_cases();
+        ready_mode = READY_ALWAYS;
+        delay_min  = 2;
+        delay_max  = 4;
+        for (int depth = 4; depth < 8; depth++)
+            for (int alignment = 0; alignment < 4; alignment++)
+                for (int subset = 1; subset < 16; subset++) pool_entry_case(depth, alignment, 4'(subset));
+        quiesce();
+    endtask
+
     // run 4: full rate with single-cycle dsp_ready drops
     task automatic test_stalls();
         real rate;
         int  short_edges;
+        int  refills;
+        int  full;
         ready_mode        = READY_DROPS;
         drop_permille     = 8;
         drop_gap          = 24;
@@ -694,10 +871,19 @@ module clapboard_tb;
         require(drop_count >= 20, "dsp_ready drops");
         require(model.stat_held_cycles >= 20, "dispatches held by dsp_ready");
         require(model.stat_bound_seen >= 3000, "blocks under the latency bound");
+
+        ready_mode    = READY_DROPS;
+        drop_permille = 60;
+        drop_gap      = 4;
+        pool_churn(2500, 15, refills, full);
+        require(full >= 50, "refills of a full wait pool");
+        drain();
     endtask
 
     // run 5: read-after-write wake-ups in a full-rate stream
     task automatic test_wakeups();
+        int refills;
+        int full;
         ready_mode = READY_ALWAYS;
         delay_min  = 3;
         delay_max  = 15;
@@ -729,6 +915,10 @@ module clapboard_tb;
         end
         drain();
         require(model.stat_waiting >= 1000, "blocks that wait");
+
+        pool_churn(2500, 15, refills, full);
+        require(full >= 50, "refills of a full wait pool");
+        drain();
     endtask
 
     // run 6: hazards on one dispatch lane fill the wait pool, then the tags run out
@@ -741,6 +931,8 @@ module clapboard_tb;
         int  rose_after;
         int  peak;
         int  waiting;
+        int  refills;
+        int  full;
         ready_mode = READY_ALWAYS;
         delay_min  = 5;
         delay_max  = 30;
@@ -897,11 +1089,19 @@ module clapboard_tb;
             end
         end
         if (rose_after < 0) model.error("req_ready did not rise after the held tag completed");
+
+        ready_mode    = READY_RANDOM;
+        ready_percent = 85;
+        pool_churn(2500, 15, refills, full);
+        require(full >= 50, "refills of a full wait pool");
+        pool_entry_cases();
+        delay_min = 5;
+        delay_max = 30;
         run_random(200, 10, 50);
         drain();
     endtask
 
-    // run 7: positions revisited 257 to 1000 tags later with many tags in flight
+    // run 7: positions revisited 257 to 1000 tags later with many tags in flight, then owner flags
     task automatic test_wrap();
         int revisits = 0;
         bit have     = 1'b0;
@@ -910,10 +1110,12 @@ module clapboard_tb;
         delay_max  = 45;
         for (int t = 0; t < 1500; t++) begin
             if (!have) begin
+                // a short beat now and then moves the groups against the tags
                 int banks[$] = '{0, 1, 2, 3};
+                int lanes    = chance(5) ? urange(1, 3) : 4;
                 shuffle(banks);
                 beat_clear();
-                for (int lane = 0; lane < 4; lane++) begin
+                for (int lane = 0; lane < lanes; lane++) begin
                     bit found = 1'b0;
                     for (int k = 0; k < 40 && !found; k++) begin
                         int slot     = urange(0, 15);
@@ -940,6 +1142,160 @@ module clapboard_tb;
         require(revisits >= 1000, "revisits at 257 to 1000 tags");
         require(model.stat_inflight_max >= 100, "100 or more blocks in flight");
         require(model.stat_bound_seen >= 4000, "blocks under the latency bound");
+        owner_batches();
+        drain();
+    endtask
+
+    // owner flags: X at a position is followed by a writer W while X is pending, X retires, and a
+    // reader R of the position must still wait for W. a batch takes 160 tags, so eight batches give X
+    // every tag value at one offset of the groups against the tags, and 32 batches put W on every
+    // position while 64 writers elsewhere retire
+    localparam int REPLACED_LATER    = 0;
+    localparam int REPLACED_IN_GROUP = 1;
+    localparam int READ_THEN_WRITTEN = 2;
+
+    bit owner_covered[3][256];
+    bit reader_offsets[4][256];
+
+    function automatic int word_position(int word, int q);
+        return (word / 16) * 64 + index_of((word % 16) / 4, word % 4, q);
+    endfunction
+
+    function automatic void word_beat(int word, int rotate, logic [5:0] read_planes, logic [5:0] write_planes);
+        beat_clear();
+        for (int lane = 0; lane < 4; lane++) begin
+            int position = word_position(word, (lane + rotate) % 4);
+            put_block(lane, position / 64, position % 64, read_planes, write_planes);
+        end
+    endfunction
+
+    task automatic owner_batch(int kind, int number, int offset);
+        int x_of[int];
+        int w_of[int];
+        int r_of[int];
+        int youngest_old = 0;
+        int youngest_reader;
+        int pad;
+        quiesce();
+        pad = (offset + 32 - model.taken_count() % 32) % 32;
+        fill_to(model.blocks.size() + pad, 0, 15, 1'b0);
+        quiesce();
+
+        for (int k = 0; k < 8; k++) begin
+            int word = (number * 8 + k) % 256;
+            int uid  = model.blocks.size();
+            if (kind == REPLACED_LATER) word_beat(word, number + k, 6'h00, 6'h01);
+            else                        word_beat(word, number + k, 6'h01, 6'h00);
+            send();
+            for (int lane = 0; lane < 4; lane++) begin
+                x_of[beat_slot[lane] * 64 + beat_index[lane]] = uid + lane;
+                hold[uid + lane] = 1'b1;
+            end
+        end
+        // each bank four times, with every record on every lane
+        for (int k = 0; k < 16; k++) begin
+            int found = 0;
+            for (int i = 0; i < 16; i++) begin
+                int word = (number * 8 + 128 + i) % 256;
+                if ((word / 4) % 2 * 2 + word % 2 != k % 4) continue;
+                if (found++ == k / 4) word_beat(word, k / 4, random_planes(30), 6'h01 | random_planes(30));
+            end
+            youngest_old = model.blocks.size() + 3;
+            send();
+        end
+        for (int k = 0; k < 8; k++) begin
+            int word = (number * 8 + k) % 256;
+            int uid  = model.blocks.size();
+            word_beat(word, number + k + 1, 6'h00, 6'h01 | random_planes(20));
+            send();
+            for (int lane = 0; lane < 4; lane++) begin
+                w_of[beat_slot[lane] * 64 + beat_index[lane]] = uid + lane;
+                hold[uid + lane] = 1'b1;
+            end
+        end
+
+        // X completes once every W has looked up its position
+        idle(4);
+        foreach (x_of[p]) release_hold(x_of[p], urange(1, 8));
+        wait_released(youngest_old);
+        foreach (w_of[p]) wait_dispatched(w_of[p]);
+        idle(2);
+        for (int k = 0; k < 8; k++) begin
+            int word = (number * 8 + k) % 256;
+            int uid  = model.blocks.size();
+            word_beat(word, number + k + 2, 6'h01, 6'h00);
+            send();
+            for (int lane = 0; lane < 4; lane++) r_of[beat_slot[lane] * 64 + beat_index[lane]] = uid + lane;
+        end
+        youngest_reader = model.blocks.size() - 1;
+        idle(12);
+        foreach (w_of[p]) release_hold(w_of[p], urange(1, 8));
+        wait_released(youngest_reader);
+
+        foreach (x_of[p]) begin
+            owner_cover(kind, x_of[p], w_of[p], r_of[p]);
+            if (kind == READ_THEN_WRITTEN) reader_offsets[offset][model.tag_of(x_of[p])] = 1'b1;
+        end
+    endtask
+
+    function automatic void owner_cover(int kind, int x_uid, int w_uid, int r_uid);
+        block_t x = model.blocks[x_uid];
+        block_t w = model.blocks[w_uid];
+        block_t r = model.blocks[r_uid];
+        if (r.depends != w_uid || w.taken + 3 > x.released - 1 || x.released >= r.taken ||
+            w.released <= r.taken + 8)
+            bench_error($sformatf("%s not replaced while pending, then read", model.describe(x_uid)));
+        else owner_covered[kind][model.tag_of(x_uid)] = 1'b1;
+    endfunction
+
+    // X and W in one group. a held W stops every younger tag from retiring, so the rounds cannot
+    // overlap, and six tags a round give X every tag value in 128 rounds
+    task automatic owner_group_rounds();
+        quiesce();
+        for (int round = 0; round < 128; round++) begin
+            int word  = (round * 37) % 256;
+            int first = model.blocks.size();
+            int p     = word_position(word, (2 * round) % 4);
+            int q     = word_position(word, (2 * round + 1) % 4);
+            beat_clear();
+            put_block(0, p / 64, p % 64, 6'h00, 6'h01);
+            put_block(1, q / 64, q % 64, 6'h00, 6'h01);
+            put_block(2, p / 64, p % 64, 6'h00, 6'h01 | random_planes(20));
+            put_block(3, q / 64, q % 64, 6'h00, 6'h01 | random_planes(20));
+            send();
+            hold[first + 2] = 1'b1;
+            hold[first + 3] = 1'b1;
+            wait_released(first + 1);
+            wait_dispatched(first + 3);
+            idle(2);
+            beat_clear();
+            put_block(round % 3, p / 64, p % 64, 6'h01, 6'h00);
+            put_block(round % 3 + 1, q / 64, q % 64, 6'h01, 6'h00);
+            send();
+            idle(8);
+            release_hold(first + 2, urange(1, 4));
+            release_hold(first + 3, urange(1, 4));
+            wait_released(first + 5);
+            owner_cover(REPLACED_IN_GROUP, first, first + 2, first + 4);
+            owner_cover(REPLACED_IN_GROUP, first + 1, first + 3, first + 5);
+        end
+    endtask
+
+    task automatic owner_batches();
+        int count[3] = '{0, 0, 0};
+        int offsets  = 0;
+        delay_min = 3;
+        delay_max = 12;
+        for (int number = 0; number < 8; number++) owner_batch(REPLACED_LATER, number, 0);
+        for (int number = 8; number < 40; number++) owner_batch(READ_THEN_WRITTEN, number % 32, number / 8 - 1);
+        owner_group_rounds();
+        for (int kind = 0; kind < 3; kind++)
+            for (int tag = 0; tag < TAG_COUNT; tag++) count[kind] += owner_covered[kind][tag];
+        foreach (reader_offsets[offset, tag]) offsets += reader_offsets[offset][tag];
+        $display("owner flags: tags replaced later %0d, in their group %0d, read then written %0d of 256 (%0d of 1024 with the group offset)",
+                 count[REPLACED_LATER], count[REPLACED_IN_GROUP], count[READ_THEN_WRITTEN], offsets);
+        for (int kind = 0; kind < 3; kind++) require(count[kind] == TAG_COUNT, "every tag replaced while pending");
+        require(offsets == 4 * TAG_COUNT, "every tag read at every offset of its group");
     endtask
 
     // run 8: duplicate, stray and early completions
@@ -1342,8 +1698,157 @@ module clapboard_tb;
         require(model.stat_waiting - waiting >= 250, "dispatch lane 0 blocks that wait");
     endtask
 
+    // cases around the retire edge, each started from a reset so that its first block gets tag 0
+    int release_latency = -1;
+
+    task automatic take_at(int edge_number);
+        if (cycle + 1 > edge_number) bench_error($sformatf("edge %0d has passed", edge_number));
+        while (cycle + 1 < edge_number) tick();
+        present();
+        tick();
+        if (!beat_taken) bench_error($sformatf("beat not taken at edge %0d", edge_number));
+    endtask
+
+    task automatic restart();
+        quiesce();
+        idle(4);
+        reset_for(RESET_EDGES);
+    endtask
+
+    // edges from the edge that takes a completion to the cycle of the release, for a lone block
+    task automatic measure_release_latency();
+        int uid;
+        beat_clear();
+        put_block(0, 0, 0, 6'h00, 6'h01);
+        uid = model.blocks.size();
+        delay_of[uid] = 0;
+        send();
+        wait_released(uid);
+        release_latency = model.blocks[uid].released - model.blocks[uid].completed;
+        $display("lone block: completion taken at edge %0d, released in cycle %0d", model.blocks[uid].completed,
+                 model.blocks[uid].released);
+    endtask
+
+    // tags retire at the edge that closes the cycle two cycles before rel_valid
+    function automatic int retire_edge_of(int completion_edge);
+        return completion_edge + release_latency - 1;
+    endfunction
+
+    // A and B write c0 of slot 0 block 0 and C reads it. B looks up its position at the edge at which
+    // A retires, moved by shift, and B's dispatch lane stays low so that B is never released
+    task automatic retire_owner_case(int shift, bit split);
+        int a;
+        int b;
+        int c;
+        int retire_edge;
+        string note = split ? ", C's beat split" : "";
+        restart();
+        a = model.blocks.size();
+        b = a + 1;
+        ready_low = 4'(1 << (model.tag_of(b) % 4));
+        beat_clear();
+        put_block(0, 0, 0, 6'h00, 6'h01);
+        delay_of[a] = 0;
+        send();
+        retire_edge = retire_edge_of(model.blocks[a].taken + PIPELINE_EDGES + 1);
+        beat_clear();
+        put_block(0, 0, 0, 6'h00, 6'h01);
+        take_at(retire_edge - 3 + shift);
+
+        // a reader of slot 1 block 0 ahead of C splits C's beat by a bank conflict
+        beat_clear();
+        if (split) put_block(0, 1, 0, 6'h01, 6'h00);
+        put_block(split, 0, 0, 6'h01, 6'h00);
+        c = model.blocks.size() + split;
+        take_at(model.blocks[b].taken + 2);
+
+        wait_released(a);
+        if (model.blocks[a].completed != model.blocks[a].taken + PIPELINE_EDGES + 1 ||
+            model.blocks[a].released != retire_edge + 1)
+            bench_error($sformatf("A completed at edge %0d and released in cycle %0d, planned %0d and %0d",
+                                  model.blocks[a].completed, model.blocks[a].released,
+                                  model.blocks[a].taken + PIPELINE_EDGES + 1, retire_edge + 1));
+        idle(40);
+        if (model.is_released(b)) bench_error("B released while its dispatch lane is low");
+        $display("owner at retire, shift %0d%s: A (tag %0d) retires at edge %0d, B (tag %0d) taken at edge %0d, C (tag %0d) %s",
+                 shift, note, model.tag_of(a), retire_edge, model.tag_of(b),
+                 model.blocks[b].taken, model.tag_of(c),
+                 model.blocks[c].shown < 0 ? "waits" : $sformatf("shown in cycle %0d", model.blocks[c].shown));
+        ready_low = '0;
+        wait_released(c);
+    endtask
+
+    // readers 0 and 1 complete in the order 1, 0 and retire together at the edge at which a duplicate
+    // completion of tag 0 is applied, moved by shift. tag 0 then comes round again 256 blocks later
+    task automatic retire_duplicate_case(int shift);
+        int first;
+        int completion_edge;
+        int retire_edge;
+        int duplicate_edge;
+        int again;
+        restart();
+        first = model.blocks.size();
+        beat_clear();
+        put_block(0, 0, 0, 6'h01, 6'h00);
+        put_block(1, 0, 0, 6'h01, 6'h00);
+        delay_of[first]     = 4;
+        delay_of[first + 1] = 2;
+        send();
+
+        // a duplicate taken before the planned completion counts in its place
+        completion_edge = model.blocks[first].taken + PIPELINE_EDGES + 1 + 4;
+        duplicate_edge  = retire_edge_of(completion_edge) - 1 + shift;
+        if (duplicate_edge < completion_edge) completion_edge = duplicate_edge;
+        retire_edge = retire_edge_of(completion_edge);
+        extra_tags[duplicate_edge].push_back(model.tag_of(first));
+        beat_clear();
+        put_block(0, 0, 0, 6'h01, 6'h00);
+        put_block(1, 0, 0, 6'h00, 6'h01);
+        send();
+        hold[first + 2] = 1'b1;
+        hold[first + 3] = 1'b1;
+        wait_released(first + 1);
+        if (model.blocks[first].released != retire_edge + 1 || model.blocks[first + 1].released != retire_edge + 1)
+            bench_error($sformatf("tags 0 and 1 released in cycles %0d and %0d, planned %0d",
+                                  model.blocks[first].released, model.blocks[first + 1].released, retire_edge + 1));
+        idle(4);
+        release_hold(first + 2, 1);
+        release_hold(first + 3, 1);
+        quiesce();
+
+        // hazard-free blocks of other positions up to the next block with tag 0
+        fill_to(first + TAG_COUNT, 2, 15, 1'b0);
+        quiesce();
+        again = model.blocks.size();
+        ready_low = 4'(1 << (model.tag_of(again) % 4));
+        beat_clear();
+        put_block(0, 0, 0, 6'h01, 6'h00);
+        send();
+        hold[again] = 1'b1;
+        idle(20);
+        ready_low = '0;
+        wait_dispatched(again);
+        idle(20);
+        $display("duplicate at retire, shift %0d: tags 0 and 1 retire at edge %0d, duplicate of tag 0 taken at edge %0d, tag %0d again %s",
+                 shift, retire_edge, duplicate_edge, model.tag_of(again),
+                 model.is_released(again) ? "released early" : "waits for its completion");
+        release_hold(again, 1);
+        wait_released(again);
+    endtask
+
+    task automatic retire_edge_cases();
+        delay_min = 2;
+        delay_max = 8;
+        measure_release_latency();
+        for (int shift = -2; shift <= 2; shift++) retire_owner_case(shift, 1'b0);
+        retire_owner_case(0, 1'b1);
+        for (int shift = -2; shift <= 2; shift++) retire_duplicate_case(shift);
+        quiesce();
+    endtask
+
     task automatic test_directed();
         ready_mode = READY_ALWAYS;
+        retire_edge_cases();
         delay_min  = 2;
         delay_max  = 8;
         collide_one_group();
