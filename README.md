@@ -25,7 +25,7 @@ Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster 
 ## Open items
 
 - Clock tree, scan stitching, routing, GDS and the whole sign-off run are not built yet; `signoff/pending` lists every check that waits for them.
-- Mutation testing passes its bars (`signoff run --only mutants` on commit 932107b's RTL), with five survivors that the bench does not yet observe: a tag bit written into pool entry 7 from one insertion position, one valid-bit clear decode and the owner-flag window of tag 90 in the scoreboard, and two loads of `rel_data` while `rel_valid` is low (the interface description now states that an idle release lane holds its data, and the bench does not yet check it).
+- Mutation testing passes its bars (`signoff run --only lock,design,bench,coverage,mutants`: 29 of 30 drawn mutants and 20 of 20 control mutants caught, lines and branches 100% covered). One survivor remains: bit 1 of the tag written into pool entry 7 from one insertion position. The bench fills every entry from every insertion position with all four tag groups and still does not see it; the cause is not yet known.
 - Synthesis gives 66,568 cells against the plan's 48,000, so the die (182.3 x 121.5 um) is larger than the plan's 150 x 100 um core. The outline is not frozen yet.
 - Placed slack is +0.9 ps at SS_aged with ideal clocks, with the request inputs into the tag credit and the pool's payload multiplexer into `dsp_data` at the margin.
 - The flow reruns a stage when its hook scripts are newer than its result, so a fresh checkout rebuilds every stage.
