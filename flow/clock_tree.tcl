@@ -174,21 +174,6 @@ foreach item $macro_pins {
 set groups [distribute [concat $leaves $gate_leaves] $::env(CTS_GROUP_LOADS) $tree_cell clock_group]
 puts "Clock: [llength $leaves] free leaves and [llength $gate_leaves] gates in [llength $groups] groups"
 
-# root and trunk: the port's net now drives the root buffer alone
-proc output_net {inst} { return [[$inst findITerm Y] getNet] }
-set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
-set x [expr {[$pin_box xMax] + [$root_cell getWidth]}]
-set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set net [output_net [clock_buffer $root_cell clock_root $x $y $port_net]]
-lassign [centroid $groups] centre_x centre_y
-set repeaters $::env(CTS_TRUNK_REPEATERS)
-for {set step 1} {$step <= $repeaters} {incr step} {
-  set fraction [expr {double($step) / ($repeaters + 1)}]
-  set net [output_net [clock_buffer $node_cell clock_trunk_$step [expr {$x + $fraction * ($centre_x - $x)}] \
-    [expr {$y + $fraction * ($centre_y - $y)}] $net]]
-}
-set centre_net [output_net [clock_buffer $node_cell clock_centre $centre_x $centre_y $net]]
-
 # the centre buffer drives the nodes, and each node drives its share of the
 # groups. The shares are made by halving in equal counts, since the pool
 # crowds the north-east.
@@ -199,9 +184,37 @@ while {[llength $shares] < $::env(CTS_NODES)} {
   foreach share $shares { lappend split {*}[halves $share] }
   set shares $split
 }
-set node_index 0
+
+# the centre sits in the middle of the nodes' span rather than at the groups'
+# centroid, which the pool pulls north-east, so that no node hangs on a long
+# branch of the centre net
+set node_xs {}
+set node_ys {}
 foreach share $shares {
-  set node_net [output_net [clock_buffer $node_cell clock_node_$node_index {*}[centroid $share] $centre_net]]
+  lassign [centroid $share] x y
+  lappend node_xs $x
+  lappend node_ys $y
+}
+set centre_x [expr {([tcl::mathfunc::min {*}$node_xs] + [tcl::mathfunc::max {*}$node_xs]) / 2}]
+set centre_y [expr {([tcl::mathfunc::min {*}$node_ys] + [tcl::mathfunc::max {*}$node_ys]) / 2}]
+
+# root and trunk: the port's net now drives the root buffer alone
+proc output_net {inst} { return [[$inst findITerm Y] getNet] }
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set x [expr {[$pin_box xMax] + [$root_cell getWidth]}]
+set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set net [output_net [clock_buffer $root_cell clock_root $x $y $port_net]]
+set repeaters $::env(CTS_TRUNK_REPEATERS)
+for {set step 1} {$step <= $repeaters} {incr step} {
+  set fraction [expr {double($step) / ($repeaters + 1)}]
+  set net [output_net [clock_buffer $node_cell clock_trunk_$step [expr {$x + $fraction * ($centre_x - $x)}] \
+    [expr {$y + $fraction * ($centre_y - $y)}] $net]]
+}
+set centre_net [output_net [clock_buffer $node_cell clock_centre $centre_x $centre_y $net]]
+
+set node_index 0
+foreach share $shares x $node_xs y $node_ys {
+  set node_net [output_net [clock_buffer $node_cell clock_node_$node_index $x $y $centre_net]]
   foreach group $share { [lindex $group 2] connect $node_net }
   puts "Clock: node $node_index, [llength $share] groups"
   incr node_index

@@ -20,9 +20,17 @@ export CTS_GATED_LEAF_SPAN    = 30
 export CTS_GROUP_LOADS        = 16
 export CTS_NODES              = 8
 export CTS_TRUNK_REPEATERS    = 1
+# the estimates after the tree and after global routing take 1.2 times the
+# platform's wire capacitance. On run I's routed database, the extracted
+# paths into dsp_data carried about a fifth more net capacitance than the
+# global-route estimate, and their setup slack was 80 ps worse.
+export RC_CAPACITANCE_SCALE   = 1.2
 export CTS_ESTIMATE_LAYER     = M6
 export CTS_LEAF_ESTIMATE_LAYER = M3
 export CTS_TRUNK_LAYERS       = M6 M7
+# um, from the layers' width and spacing tables
+export CTS_TRUNK_WIDTH        = 0.160
+export CTS_TRUNK_SPACING      = 0.072
 # ps, under the 60 ps limit by what routing adds
 export CTS_GATE_SLEW          = 45
 # the tree step sees only the port's net, which has one sink, and skips it

@@ -46,30 +46,21 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# every clock net above the leaf buffers gets the trunk rule: a net is a leaf
-# when its loads are only flop and macro clock pins. The rule keeps the
-# minimum width, since a doubled M6 width breaks the deck's width rule
-# (M6.W.3), and doubles the spacing.
-set tech [$db getTech]
+# the nets from the root to the nodes carry the trunk rule. Its width, five
+# times the minimum, is the first wide entry of the M6 and M7 width table, and
+# the deck forbids even multiples (M6.W.3). At minimum width the centre net
+# left 107 ps of slew at the far node and 23 ps of skew between nodes.
 set widths {}
 set spacings {}
 foreach layer $::env(CTS_TRUNK_LAYERS) {
-  set tech_layer [$tech findLayer $layer]
-  lappend widths $layer [ord::dbu_to_microns [$tech_layer getWidth]]
-  lappend spacings $layer [expr {2 * [ord::dbu_to_microns [$tech_layer getSpacing]]}]
+  lappend widths $layer $::env(CTS_TRUNK_WIDTH)
+  lappend spacings $layer $::env(CTS_TRUNK_SPACING)
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [[[$iterm getInst] getMaster] getName]
-    if {![string match DFF* $load] && ![string match SDF* $load] && ![[[$iterm getInst] getMaster] isBlock]} { set leaf 0 }
-  }
-  if {$leaf} continue
-  assign_ndr -ndr clock_trunk -net [$net getName]
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(root|trunk_[0-9]+|centre|node_[0-9]+)$} [$inst getName]]} continue
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
   incr trunks
 }
 puts "Clock: $trunks trunk nets with the non-default rule clock_trunk on $::env(CTS_TRUNK_LAYERS)"

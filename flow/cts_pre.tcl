@@ -5,5 +5,7 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 detailed_placement
 check_placement
 
+source [file join [file dirname [info script]] rc_correlation.tcl]
+
 # clock wires are estimated on the trunk layer, where most of their length lies
 set_wire_rc -clock -layer $::env(CTS_ESTIMATE_LAYER)
