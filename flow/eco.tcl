@@ -85,11 +85,12 @@ step load {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The global-route estimate is loaded first so that the repairs estimate the
-# nets they change from the incremental routes. The extracted SPEF then
-# replaces it on every other net.
+# The placement estimate is loaded first so that the repairs estimate the
+# nets they change from their Steiner trees. The extracted SPEF then replaces
+# it on every other net. The global-route estimate is not used, because
+# repair_design stopped with RSZ-0074 on a net that it had just buffered.
 step "extract before" {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   report_figures "estimated"
   extract_routed $::env(OBJECTS_DIR)/5_4_eco_before.spef
 }
@@ -124,9 +125,11 @@ set setup_args {}
 if {$::env(ECO_SETUP_MAX_ITERATIONS) ne ""} {
   lappend setup_args -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
 }
+# setup repair keeps the existing buffers. Removing one merges the routes of
+# two nets, which fails with GRT-0703 on the routes read from the database.
 step "repair setup" {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(ECO_REPAIR_TNS) {*}$setup_args -verbose
+    -repair_tns $::env(ECO_REPAIR_TNS) -skip_buffer_removal {*}$setup_args -verbose
 }
 
 step "repair hold" {
