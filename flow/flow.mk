@@ -84,14 +84,17 @@ grt: cts
 	$(FLOW_MAKE) grt
 	$(call flow_stamp,$(GRT_ODB),$(ROUTE_HOOKS))
 
-# the detailed routing settings are in route.mk, which the stamp covers
-ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
+# the detailed routing settings are in route.mk and detail_route.mk, which
+# the stamp covers; the second is read by this stage alone
+include $(FLOW_DIR)/detail_route.mk
+ROUTE_ODB          := $(FLOW_RESULTS)/5_route.odb
+DETAIL_ROUTE_HOOKS := $(ROUTE_HOOKS) $(FLOW_DIR)/detail_route.mk
 
 route: grt
-	if $(call flow_stale,$(ROUTE_ODB),$(ROUTE_HOOKS)); then \
+	if $(call flow_stale,$(ROUTE_ODB),$(DETAIL_ROUTE_HOOKS)); then \
 	  rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_ODB); fi
 	$(FLOW_MAKE) route
-	$(call flow_stamp,$(ROUTE_ODB),$(ROUTE_HOOKS))
+	$(call flow_stamp,$(ROUTE_ODB),$(DETAIL_ROUTE_HOOKS))
 
 # repair on the routed database, with an incremental route; its result
 # replaces 5_route.odb, which the finish stage reads. Not yet part of the

@@ -5,10 +5,6 @@ export SKIP_REPORT_METRICS    = 1
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 # design and timing repair after global routing, on the global routes
 export SKIP_INCREMENTAL_REPAIR = 0
-# the router stops after 30 rounds. In run J it reached 8 markers, all at two
-# spots on M2, by round 25 and kept them to round 50. Its guide-tile rounds
-# from round 51 on took over 25 minutes each.
-export DETAILED_ROUTE_END_ITERATION = 30
 # ASAP7 has no antenna rules, and the flow's antenna repair after a route
 # that kept overflow left no routes for the parasitics (EST-0005)
 export SKIP_ANTENNA_REPAIR    = 1
