@@ -220,4 +220,12 @@ Not run in this run: the ECO stage, which is outside the chain to the final data
 Clapboard-SCB ECO stage
 =======================
 
-``make eco`` (``flow/eco.tcl``) repairs the routed database and routes it again incrementally. Its one test, on run G's routed database at 4 threads, took setup at SS_aged from -305.1 to -57.1 ps before routing, hold to +10 ps and the capacitance and fanout misses to zero. Its incremental detailed route then routed every net again (1.6 million markers at 30% of the first round) and was stopped, so the stage has no routed result and is not in the chain that ``make signoff`` runs.
+``make eco`` (``flow/eco.tcl``) repairs the routed database and routes it again incrementally. Its first test, on run G's routed database at 4 threads, took setup at SS_aged from -305.1 to -57.1 ps before routing, hold to +10 ps and the capacitance and fanout misses to zero. Its incremental detailed route then laid new routes for every net on top of the old ones (1.6 million markers at 30% of the first round) and was stopped.
+
+A second test, on run I's routed database at 3 threads, found the following:
+
+* With the global-route estimate loaded, the resizer deletes the wires of every net that it changes, so the stage's own step found none to delete. It then stopped in ``repair_design`` with RSZ-0074 (a global route to 9 of a net's 10 pins) and in ``repair_timing`` with GRT-0703 (a removed buffer). The stage now estimates changed nets by placement and keeps existing buffers (612a081). With that, the repairs reached +5.0 ps at SS_aged (estimated) and +10.0 ps of hold, and left 491 slew misses, from -72.5 ps, +3.4 ps and 13,317. They touched 5,622 nets and deleted the wires of 3,498.
+* The routed database carries guides for all 78,510 nets, so the detailed router reads all of them, and track assignment covers every net. This build of the router leaves a net that still has wires alone in its first three rounds. A probe that rerouted 246 nets had 1,301 markers at 80% of the first round.
+* The first round's memory grows by about 5 GB for each tenth of the die, with or without the guides of untouched nets (7.8, 13.0 and 15.8 GB at 10%, 20% and 22% with them cleared). At 3 threads beside a full run, the route was stopped at 16 GB each time. The global route with ``-end_incremental`` took 917 s for 3,734 nets and left an overflow of 3,239.
+
+The stage therefore has no routed result and stays outside the chain that ``make signoff`` runs. Clearing the guides of untouched nets is not in the script, because a net whose wires the DRT-1231 retry deletes would then have neither wires nor guides. The full reroute with every guide kept was not tried, since the first route took 14.9 CPU hours and peaked at 15.75 GB.
