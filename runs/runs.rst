@@ -2,7 +2,7 @@
 Runs
 ======
 
-Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to I went on to the clock tree and routing, and G and I through ``make signoff``. Their timing is given at the last stage that they reached.
+Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to J went on to the clock tree and routing, and G, I and J through ``make signoff``. Their timing is given at the last stage that they reached.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,17 @@ Runs A to E were made with ``make place`` (or the stages up to it) from the comm
      - 10,809.6
      - 177.9 x 117.2
      - Run I: closing run
+   * - J
+     - a0358e2 to global route, 7512f81 from detailed route
+     - make signoff, make views
+     - -25.0 (SS_aged, extracted)
+     - -289
+     - -4.6 (FF)
+     - 0
+     - 8 router, 0 deck
+     - 11,215
+     - 177.9 x 117.2
+     - Run J
 
 Run F
 =====
@@ -216,6 +227,69 @@ Sign-off passed routing, DRC, LVS and IR drop, and failed only slack and electri
      - FAIL (slack, electrical)
 
 Not run in this run: the ECO stage, which is outside the chain to the final database (see Clapboard-SCB ECO stage below), and the per-corner clock tree report, which was added after f5f4baf and was run afterwards on this run's database.
+
+Run J
+=====
+
+Run J tried the fixes for run I's misses in one ``make signoff THREADS=12 NUM_CORES=12 SIGNOFF_ARGS=--record`` at commit a0358e2, in a clean clone with an empty build folder and an empty home folder:
+
+* The tree step lifts the ``scan_en`` case analysis before its repairs (320d70d).
+* The centre buffer stands in the middle of the nodes' span, and the nets from the root to the nodes carry a 160 nm rule on M6 and M7 (see Clocking in the specification).
+* The repairs after the tree and after global routing estimate with 1.2 times the platform's wire capacitance (``RC_CAPACITANCE_SCALE``). On run I's global-route database, the path into ``dsp_data[8]`` read +7.8 ps with the platform's values and -77.5 ps with 1.25 times the capacitance, against -72.5 ps extracted. Its data path was 985 ps estimated and 1,064 ps extracted, and its nets' capacitance about a fifth higher.
+
+Up to placement the run repeated run I. The tree step took 36 minutes, of which timing repair took 34: from -148.9 ps at ``SS_aged`` to +5.0 ps, with 1,888 hold buffers. Global routing ended with no overflow, and its repair took setup from -168.4 to +5.0 ps and hold to +10.0 ps in 16.5 minutes. Detailed routing reached 8 markers, at two spots on M2 in the north-east (EOL spacing and keep-out), by round 25 and kept them to round 50. Round 51 ran for 30 minutes without finishing, and the run was stopped there at 22:06 UTC, 3 hours 19 minutes after it began.
+
+The stage's round limit was then set to 30 in ``flow/detail_route.mk`` (7512f81), whose stamp only the detailed route's result carries, and ``make signoff THREADS=14 NUM_CORES=14 SIGNOFF_ARGS=--record`` was run again in the same clone and build folder. Every stage up to global routing was reused from its content stamp, and the detailed route repeated the first run's rounds exactly at 14 threads (68,817 markers after round 0, 8 after round 30, 55 minutes). That second ``make signoff`` took 5,207 s, and ``make views`` (487 s) and ``make views-test`` (15 of 15 read back) followed it. Run J is therefore not one uninterrupted run at one commit.
+
+Sign-off gave ``SIGNOFF FAIL``: 25 passed, routing failed, and slack and electrical were open against the pending list of the time. With the pending list renewed from this run, the same database was judged again (Run J: sign-off excerpts).
+
+.. list-table:: Run I against run J
+   :header-rows: 1
+
+   * - Class
+     - Run I
+     - Run J
+   * - Setup at SS_aged, SS (ps)
+     - -72.5 (265 endpoints), -1.6
+     - -25.0 (53 endpoints), +43.5
+   * - Hold, worst (ps)
+     - +5.9
+     - -4.6 (9 endpoints, FF)
+   * - Pins over the slew limit at SS
+     - 13,313, up to 0.92 ns (scan enables)
+     - 1,666, up to 0.245 ns (data nets and ``scan_out``)
+   * - Clock slew at every pin of the tree (ps)
+     - 106.8 at ``clock_node_0/A``
+     - 87.7 at ``clock_node_0/A``
+   * - Insertion delay, skew at SS_aged (ps)
+     - 320.3, 75.5
+     - 304.9, 74.8
+   * - Clock nets above the leaves with wire below M6
+     - 79 of 88
+     - 82 of 88
+   * - Static IR drop, VDD
+     - 1.52%
+     - 1.52%
+   * - Router markers, deck markers, LVS
+     - 0, 0, clean
+     - 8, 0, clean
+   * - Cell area (um2)
+     - 10,809.6
+     - 11,215
+   * - Sign-off verdict
+     - FAIL (slack, electrical)
+     - FAIL (routing; slack and electrical open)
+
+What the reports show:
+
+* The nodes still differ by about 30 ps. ``clock_node_1`` (45.6 fF) takes 66 ps from the centre's output against 37 ps for ``clock_node_2``, and the worst setup path, from the ingress lane slots into ``slot_barrier_tag``, launches under the first and captures under the second. At FF ``clock_node_0`` (53 fF) is the latest node, and the worst of the nine hold misses launches under ``clock_node_1`` and captures under ``clock_node_0``. The wide rule took the centre net's far-end slew from 106.8 to 87.7 ps, but the nodes' own loads, not the centre net, now set the spread.
+* The slew misses are no longer on the scan enables. They are on data nets and on the ``scan_out`` ports (0.245 ns), whose extracted load is above the repairs' estimate even at 1.2 times the capacitance.
+* The wide node nets step down to M4 and M5 beside their buffers' pins, so 8 node nets and the centre net now fail the clock-layer check, where 5 of them passed in run I.
+
+Not run in this run: the ECO stage, which is outside the chain to the final database.
+
+.. image:: route_layout_run_j.png
+   :width: 600
 
 Clapboard-SCB ECO stage
 =======================

@@ -4,48 +4,49 @@ Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster 
 
 ![Routed layout, run I](runs/layout_small.png)
 
-**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Judged again with those two on the pending list and with the run's record, the same database gives `SIGNOFF OPEN` (27 passed). The own checks for clock slew and clock layers miss as well. Each miss stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open.
+**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Run J then tried the fixes for run I's misses (a wider and better placed clock tree top, the scan enable repair, and repairs against 1.2 times the estimated wire capacitance). It took setup at SS_aged from -72.5 to -25.0 ps and the slew misses from 13,313 to 1,666 pins, but missed hold by 4.6 ps and left 8 router markers, so its verdict is `SIGNOFF FAIL` on routing, with slack and electrical open. Run J was stopped in detailed routing and finished at a later commit, so it is not one uninterrupted run. Each miss of run J stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open in the release.
 
 ## Targets
 
-Figures are from run I (the run record "Run I: closing run" under `runs/`), at commit f5f4baf, unless the row says otherwise.
+Figures are from run I (the run record "Run I: closing run" under `runs/`), at commit f5f4baf, and from run J ("Run J: sign-off excerpts"), at a0358e2 up to global routing and 7512f81 after it. Bold figures miss.
 
-| Target | Limit | Measured | Check |
-|---|---|---|---|
-| Lookups per clock, conflict-free workload | at least 3.99 | 4.000 | bench `test=workload` |
-| Request register to `dsp_valid`, hazard-free | at most 6 edges | 4 | bench |
-| Lines and branches covered | at least 90% | 100%, 100% | coverage |
-| Mutants caught, drawn and control | 85%, 70% | 30 of 30, 20 of 20 | mutants |
-| Die area | at most 22,143.4 um2 | 22,143.4 um2 (182.250 x 121.500 um) | goals |
-| Setup, extracted | 0 ps in every mode and corner | **-72.5 ps at SS_aged**, **-1.6 at SS**, +195.0 at TT, +289.3 at FF (func and capture); shift +6.26 ns | slack |
-| Hold, extracted | 0 ps | +5.9 ps worst (FF) | slack |
-| Max transition 100 ps data, 60 ps clock; capacitance; fanout 24 | met | **13,313 pins over at SS, up to 0.92 ns** (scan enables); capacitance and fanout met | electrical |
-| Clock slew at every pin of the tree | at most 60 ps | **106.8 ps** at SS and SS_aged, 103.4 at TT, 104.1 at FF, at one node's input | `make check-clock-slew` |
-| Insertion delay, skew at SS_aged | 350 ps, 80 ps | 320.3 ps, 75.5 ps (8,573 sinks with the macros' clock pins) | `make check-clock-tree` |
-| Clock nets above the leaves on M6 and M7 | met | **79 of 88 nets** with wire below M6, 543.8 um in all | `make check-clock-layers` |
-| Static IR drop per rail | at most 2.5% | 1.52% (10.6 mV) | ir |
-| Router markers, deck markers | none | 0, 0 | routing, drc |
-| LVS | clean | clean | lvs |
-| SLVT share | at most 28% | 2.68% | `make check-slvt-share` |
-| Utilization, placed cells over the core | 54% at the start | 57.86% placed, 61.2% final | `make check-utilization` |
-| Scan chains shift in the netlist | 16 chains, right length | 16 of 16, 534 or 535 flops | `make check-scan-shift` |
-| No unknown control output after reset | met | met for `req_ready`, `dsp_valid`, `rel_valid` and `scan_out` | `make check-four-state` |
-| Power on the workload | reported | 75.5 mW (register files 49.5 mW) | power |
-| Cells | 96,000 ceiling, 48,000 planned | 77,807 placed (65,978 synthesized) | size |
+| Target | Limit | Run I (release 1.0) | Run J | Check |
+|---|---|---|---|---|
+| Lookups per clock, conflict-free workload | at least 3.99 | 4.000 | 4.000 | bench `test=workload` |
+| Request register to `dsp_valid`, hazard-free | at most 6 edges | 4 | 4 | bench |
+| Lines and branches covered | at least 90% | 100%, 100% | 100%, 100% | coverage |
+| Mutants caught, drawn and control | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
+| Die area | at most 22,143.4 um2 | 22,143.4 um2 (182.250 x 121.500 um) | the same | goals |
+| Setup, extracted | 0 ps in every mode and corner | **-72.5 ps at SS_aged**, **-1.6 at SS**, +195.0 at TT, +289.3 at FF (func and capture); shift +6.26 ns | **-25.0 ps at SS_aged** (53 endpoints), +43.5 at SS, +217 at TT, +313 at FF | slack |
+| Hold, extracted | 0 ps | +5.9 ps worst (FF) | **-4.6 ps at FF** (9 endpoints) | slack |
+| Max transition 100 ps data, 60 ps clock; capacitance; fanout 24 | met | **13,313 pins over at SS, up to 0.92 ns** (scan enables); capacitance and fanout met | **1,666 pins over at SS, up to 0.245 ns** (data nets, `scan_out`); capacitance and fanout met | electrical |
+| Clock slew at every pin of the tree | at most 60 ps | **106.8 ps** at SS and SS_aged, at one node's input | **87.7 ps** at SS and SS_aged, at the same node's input | `make check-clock-slew` |
+| Insertion delay, skew at SS_aged | 350 ps, 80 ps | 320.3 ps, 75.5 ps (8,573 sinks with the macros' clock pins) | 304.9 ps, 74.8 ps | `make check-clock-tree` |
+| Clock nets above the leaves on M6 and M7 | met | **79 of 88 nets** with wire below M6 | **82 of 88 nets** | `make check-clock-layers` |
+| Static IR drop per rail | at most 2.5% | 1.52% (10.6 mV) | 1.52% (10.6 mV) | ir |
+| Router markers, deck markers | none | 0, 0 | **8**, 0 | routing, drc |
+| LVS | clean | clean | clean | lvs |
+| SLVT share | at most 28% | 2.68% | 3.75% | `make check-slvt-share` |
+| Utilization, placed cells over the core | 54% at the start | 57.86% placed, 61.2% final | 57.86% placed | `make check-utilization` |
+| Scan chains shift in the netlist | 16 chains, right length | 16 of 16, 534 or 535 flops | the same | `make check-scan-shift` |
+| No unknown control output after reset | met | met for `req_ready`, `dsp_valid`, `rel_valid` and `scan_out` | the same | `make check-four-state` |
+| Power on the workload | reported | 75.5 mW (register files 49.5 mW) | 75.7 mW | power |
+| Cells | 96,000 ceiling, 48,000 planned | 77,807 placed (65,978 synthesized) | 65,978 synthesized | size |
 
 ## Closed and open
 
-Closed in run I, at f5f4baf: routing, DRC, LVS and IR drop, hold, the die area, insertion delay and skew, the four-state check and every other check in the table that is not in bold. The RTL changed once after the freeze (b58afc3): each pool entry's clock gate now opens on a registered pick, because run G's timing report showed stage D's late decision reaching about 18 clones of each gate. The change is in the design review's table of changes after the freeze. The outline is fixed as `FIXED_CORE_SIZE` in `flow/config.mk`: core 177.930 x 117.180 um, die 182.250 x 121.500 um.
+Closed in run I, at f5f4baf: routing, DRC, LVS and IR drop, hold, the die area, insertion delay and skew, the four-state check and every other check in the table that is not in bold in run I's column. The RTL changed once after the freeze (b58afc3): each pool entry's clock gate now opens on a registered pick, because run G's timing report showed stage D's late decision reaching about 18 clones of each gate. The change is in the design review's table of changes after the freeze. The outline is fixed as `FIXED_CORE_SIZE` in `flow/config.mk`: core 177.930 x 117.180 um, die 182.250 x 121.500 um.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, each with run J's figure and cause in `signoff/pending`:
 
-- Setup at SS_aged and SS, on the paths from the pool entries into `dsp_data`. The clock tree's eight node nets are unequal, and the pool's launching flops sit under the slowest (78 ps against 40 ps).
-- Slew on the scan enable tree, whose leaves also reach the clock gate clones' `SE` pins. The placed database's SDC holds `scan_en` at 0, which the tree step's second reading of the SDC did not lift, so no repair saw those nets. The tree step now lifts it (after f5f4baf). On run I's tree-step database a repair with `scan_en` free buffered 430 nets and left 39 slew misses at placement estimate, against 9,134 with it held, but no full run has used the change.
-- Clock slew of 106.8 ps at the input of the node farthest from the centre buffer, whose net runs 287 um on M6 and M7 at the rule's minimum width.
-- Short stretches of 79 clock nets above the leaves on M2 to M5 next to their loads' pins.
-- The ECO stage (`make eco`) has no routed result: its incremental detailed route routed every net again. It is not part of `make signoff`.
+- Setup at SS_aged (-25.0 ps) and hold at FF (-4.6 ps). The tree's eight nodes still differ by about 30 ps, because the west nodes drive larger areas (`clock_node_1` takes 66 ps, `clock_node_2` 37 ps).
+- Slew on 1,666 data pins and on the `scan_out` ports, whose extracted load is above the repairs' estimate. The scan enable tree, the cause in run I, is now buffered.
+- Clock slew of 87.7 ps at the input of the node farthest from the centre buffer, with the 160 nm rule on the nets from the root to the nodes.
+- Short stretches of 82 clock nets above the leaves on M2 to M5 next to their pins.
+- Eight router markers at two spots on M2, which the router held from round 25 to round 50. The route stage now stops after 30 rounds.
+- The ECO stage (`make eco`) has no routed result: its incremental detailed route ran out of memory at 3 threads, and it is not part of `make signoff`. Its findings are in the run record.
 
-The first four were found in run I's reports after the run, and none of the fixes has had a further full run, so `make signoff` at a later commit than f5f4baf is not the released flow. The next changes are in the pending list's reasons and in the run record.
+Three full runs (G, I and J) have now attempted setup and electrical, and two (I and J) the clock slew and clock layers, each with a different fix at its cause. The next changes are in the pending list's reasons and in the run record.
 
 ## Repository
 
@@ -76,6 +77,6 @@ make ci
 
 This runs `signoff run signoff/clapboard.toml --only lock,design,bench,coverage,mutants`, the bad-input tests of the kit additions, the floorplan check, the own checks and the views' read-back, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and the floorplan check. CI calls it from `.ci/run`. One whole `.ci/run` from a fresh clone with an empty home folder took 1,446 s at 320d70d (1,515 s at f5f4baf, while run I used most of the machine's cores), which is over the 20-minute aim. Bench, coverage and mutants take about 6 minutes of it, and synthesis and global placement most of the rest.
 
-`make signoff` builds everything from synthesis to the GDS (`make final`), runs the whole sign-off in every mode and corner, then the own checks, and writes the aged setup report, the clock tree report and the clock-layer report under `build/reports/`. It fails when sign-off fails or an own check misses. It took 10,085 s in run I at 14 threads. `make views` then writes the hand-off views under `build/views/` (about 8 minutes), and `make views-test` reads each one back. Other targets: `make kit`, `make synth`, `make floorplan`, `make gp`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make own-checks`, `make reports`, `make model`.
+`make signoff` builds everything from synthesis to the GDS (`make final`), runs the whole sign-off in every mode and corner, then the own checks, and writes the aged setup report, the clock tree report and the clock-layer report under `build/reports/`. It fails when sign-off fails or an own check misses. It took 10,085 s in run I at 14 threads. Run J's tree step and its repair took 36 minutes and its detailed route 55. `make views` then writes the hand-off views under `build/views/` (about 8 minutes), and `make views-test` reads each one back. Other targets: `make kit`, `make synth`, `make floorplan`, `make gp`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make own-checks`, `make reports`, `make model`.
 
 The own checks cover what the specification asks and sign-off does not measure: clock slew at every pin of the tree in each corner and mode, insertion delay and skew, clock layers, SLVT share, utilization, a four-state simulation after reset, and a scan shift simulation of every chain. Each has a bad input under `tests/cases/` that it must fail on (`make own-checks-test`).
