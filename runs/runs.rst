@@ -282,7 +282,7 @@ Sign-off gave ``SIGNOFF FAIL``: 25 passed, routing failed, and slack and electri
 
 What the reports show:
 
-* The nodes still differ by about 30 ps. ``clock_node_1`` (45.6 fF) takes 66 ps from the centre's output against 37 ps for ``clock_node_2``, and the worst setup path, from the ingress lane slots into ``slot_barrier_tag``, launches under the first and captures under the second. At FF ``clock_node_0`` (53 fF) is the latest node, and the worst of the nine hold misses launches under ``clock_node_1`` and captures under ``clock_node_0``. The wide rule took the centre net's far-end slew from 106.8 to 87.7 ps, but the nodes' own loads, not the centre net, now set the spread.
+* The nodes still differ by about 30 ps. ``clock_node_1`` (45.6 fF) takes 66 ps from the centre's output against 37 ps for ``clock_node_2``, and the worst setup path, from the ingress lane slots into ``slot_barrier_tag``, launches under the first and captures under the second. At FF ``clock_node_0`` (53 fF) is the latest node, and the worst of the nine hold misses launches under ``clock_node_1`` and captures under ``clock_node_0``. The wide rule is in the routed wires (160 nm on M6 and M7) and took the centre net's far-end slew from 106.8 to 87.7 ps, but the centre net still spreads the nodes' inputs over 19 ps at SS (121.5 ps at ``clock_node_2``, nearest, to 140.5 ps at ``clock_node_0``, from 114.7 ps at the centre's output), and the nodes' outputs over 22 ps (157.4 to 179.5 ps). Branches of equal length from the centre, or delay on the near nodes, are what the tree still lacks.
 * The slew misses are no longer on the scan enables. They are on data nets and on the ``scan_out`` ports (0.245 ns), whose extracted load is above the repairs' estimate even at 1.2 times the capacitance.
 * The wide node nets step down to M4 and M5 beside their buffers' pins, so 8 node nets and the centre net now fail the clock-layer check, where 5 of them passed in run I.
 
