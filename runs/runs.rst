@@ -241,7 +241,7 @@ Up to placement the run repeated run I. The tree step took 36 minutes, of which 
 
 The stage's round limit was then set to 30 in ``flow/detail_route.mk`` (7512f81), whose stamp only the detailed route's result carries, and ``make signoff THREADS=14 NUM_CORES=14 SIGNOFF_ARGS=--record`` was run again in the same clone and build folder. Every stage up to global routing was reused from its content stamp, and the detailed route repeated the first run's rounds exactly at 14 threads (68,817 markers after round 0, 8 after round 30, 55 minutes). That second ``make signoff`` took 5,207 s, and ``make views`` (487 s) and ``make views-test`` (15 of 15 read back) followed it. Run J is therefore not one uninterrupted run at one commit.
 
-Sign-off gave ``SIGNOFF FAIL``: 25 passed, routing failed, and slack and electrical were open against the pending list of the time. With the pending list renewed from this run, the same database was judged again (Run J: sign-off excerpts).
+Sign-off gave ``SIGNOFF FAIL``: 25 passed, routing failed, and slack and electrical were open against the pending list of the time. With the pending list renewed from this run and its record file, ``signoff run`` alone judged the same database again at 10 threads: ``SIGNOFF OPEN``, 26 passed, with routing, slack and electrical open and the record check passing (16 of 16).
 
 .. list-table:: Run I against run J
    :header-rows: 1

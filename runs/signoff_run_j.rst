@@ -2,7 +2,14 @@
 Run J: sign-off excerpts
 =================================
 
-Run J's sign-off is the ``signoff run`` inside ``make signoff THREADS=14 NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 7512f81, in the clean clone of run J, whose stages up to global routing were made at a0358e2 (see Run J in the run record). It wrote ``runs/signoff.csv``. The pending list of that commit still held run I's rows for slack and electrical, so those two are OPEN here and routing is a FAIL.
+Run J's sign-off is the ``signoff run`` inside ``make signoff THREADS=14 NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 7512f81, in the clean clone of run J, whose stages up to global routing were made at a0358e2 (see Run J in the run record). It wrote ``runs/signoff.csv``. The pending list of that commit still held run I's rows for slack and electrical, so those two are OPEN here and routing is a FAIL. After the run, the pending list was renewed with run J's misses, and ``signoff run`` alone was run again on the same database with it and with the record file, at 10 threads:
+
+.. code-block:: text
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN clapboard (not signed off): 26 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other figures equal the run's.
 
 Summary
 =======

@@ -4,7 +4,7 @@ Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster 
 
 ![Routed layout, run I](runs/layout_small.png)
 
-**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Run J then tried the fixes for run I's misses (a wider and better placed clock tree top, the scan enable repair, and repairs against 1.2 times the estimated wire capacitance). It took setup at SS_aged from -72.5 to -25.0 ps and the slew misses from 13,313 to 1,666 pins, but missed hold by 4.6 ps and left 8 router markers, so its verdict is `SIGNOFF FAIL` on routing, with slack and electrical open. Run J was stopped in detailed routing and finished at a later commit, so it is not one uninterrupted run. Each miss of run J stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open in the release.
+**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Run J then tried the fixes for run I's misses (a wider and better placed clock tree top, the scan enable repair, and repairs against 1.2 times the estimated wire capacitance). It took setup at SS_aged from -72.5 to -25.0 ps and the slew misses from 13,313 to 1,666 pins, but missed hold by 4.6 ps and left 8 router markers, so its verdict is `SIGNOFF FAIL` on routing, with slack and electrical open. Judged again with the pending list renewed from run J and its record, the same database gives `SIGNOFF OPEN` (26 passed; routing, slack and electrical open). Run J was stopped in detailed routing and finished at a later commit, so it is not one uninterrupted run. Each miss of run J stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open in the release.
 
 ## Targets
 
