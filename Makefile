@@ -35,7 +35,7 @@ floorplan-check: gp
 	CHECK_DB=$(GP_ODB) CHECK_FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb CHECK_GLOBAL_PLACEMENT=1 \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
-ci: bench kit-test floorplan-test own-checks-test views-test-cases gp early floorplan-check
+ci: bench kit-test floorplan-test eco-guard-test own-checks-test views-test-cases gp early floorplan-check
 
 # The whole sign-off of the final database in every mode and corner, then the
 # project's own checks and reports. It fails when sign-off fails or any own

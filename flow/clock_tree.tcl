@@ -1,20 +1,21 @@
 # the clock tree, built by this script on the placed design.
 #
-#   clk pin -> root buffer beside it -> trunk repeater -> centre buffer
+#   clk pin -> root buffer beside it -> trunk repeater -> centre buffers
 #   -> nodes -> group buffers -> leaf buffers -> free sinks
 #                                                -> clock gates  -> gated flops
 #
 # Free sinks are the flops' and the macros' clock pins on the port's net. A
 # pool entry's flops lie over most of the north-east quadrant, so its clock
 # gate is cloned for each cluster of them, and each clone drives its cluster
-# as a leaf buffer would. Every sink thus sits behind the same six cells.
+# as a leaf buffer would. Every sink thus sits behind the same six cells,
+# and behind the pads that cts_post.tcl puts in front of the early nodes.
 # Leaves and groups are made by splitting their loads along the longer side
 # of the loads' bounding box, in proportion, until each holds at most its
 # limit. Each buffer or gate sits at the middle of its loads.
 #
 # Variables: CTS_ROOT_CELL, CTS_NODE_CELL, CTS_TREE_CELL, CTS_LEAF_CELL, CTS_MACRO_LEAF_CELL,
 # CTS_LEAF_SINKS, CTS_GATED_LEAF_SINKS, CTS_LEAF_SPAN, CTS_GATED_LEAF_SPAN, CTS_GROUP_LOADS,
-# CTS_NODES, CTS_TRUNK_REPEATERS.
+# CTS_NODES, CTS_CENTRES, CTS_TRUNK_REPEATERS.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_port [$block findBTerm clk]
@@ -174,9 +175,11 @@ foreach item $macro_pins {
 set groups [distribute [concat $leaves $gate_leaves] $::env(CTS_GROUP_LOADS) $tree_cell clock_group]
 puts "Clock: [llength $leaves] free leaves and [llength $gate_leaves] gates in [llength $groups] groups"
 
-# the centre buffer drives the nodes, and each node drives its share of the
+# the centre buffers drive the nodes, and each node drives its share of the
 # groups. The shares are made by halving in equal counts, since the pool
-# crowds the north-east.
+# crowds the north-east. Each centre buffer drives the nodes of one quarter
+# (CTS_CENTRES of them, siblings in the halving): in run J one centre buffer
+# drove all eight nodes, 61 fF, and left 87.7 ps of slew at the far node.
 proc halves {items} { return [clusters $items [expr {([llength $items] + 1) / 2}] 1e18] }
 set shares [list $groups]
 while {[llength $shares] < $::env(CTS_NODES)} {
@@ -184,10 +187,14 @@ while {[llength $shares] < $::env(CTS_NODES)} {
   foreach share $shares { lappend split {*}[halves $share] }
   set shares $split
 }
+set nodes_per_centre [expr {[llength $shares] / $::env(CTS_CENTRES)}]
+if {$nodes_per_centre * $::env(CTS_CENTRES) != [llength $shares]} {
+  utl::error FLW 952 "[llength $shares] nodes do not divide among $::env(CTS_CENTRES) centre buffers"
+}
 
-# the centre sits in the middle of the nodes' span rather than at the groups'
-# centroid, which the pool pulls north-east, so that no node hangs on a long
-# branch of the centre net
+# the centre buffers sit together in the middle of the nodes' span rather than
+# at the groups' centroid, which the pool pulls north-east, so that no node
+# hangs on a long branch
 set node_xs {}
 set node_ys {}
 foreach share $shares {
@@ -210,13 +217,17 @@ for {set step 1} {$step <= $repeaters} {incr step} {
   set net [output_net [clock_buffer $node_cell clock_trunk_$step [expr {$x + $fraction * ($centre_x - $x)}] \
     [expr {$y + $fraction * ($centre_y - $y)}] $net]]
 }
-set centre_net [output_net [clock_buffer $node_cell clock_centre $centre_x $centre_y $net]]
+set trunk_net $net
 
 set node_index 0
 foreach share $shares x $node_xs y $node_ys {
+  set centre [expr {$node_index / $nodes_per_centre}]
+  if {$node_index % $nodes_per_centre == 0} {
+    set centre_net [output_net [clock_buffer $node_cell clock_centre_$centre $centre_x $centre_y $trunk_net]]
+  }
   set node_net [output_net [clock_buffer $node_cell clock_node_$node_index $x $y $centre_net]]
   foreach group $share { [lindex $group 2] connect $node_net }
-  puts "Clock: node $node_index, [llength $share] groups"
+  puts "Clock: node $node_index under centre $centre, [llength $share] groups"
   incr node_index
 }
 puts "Clock: $::clock_cells clock buffers placed"

@@ -18,7 +18,17 @@ export CTS_LEAF_SPAN          = 16
 # each clock gate clone drives the flops within this span itself
 export CTS_GATED_LEAF_SPAN    = 30
 export CTS_GROUP_LOADS        = 16
-export CTS_NODES              = 8
+export CTS_NODES              = 16
+# centre buffers, each driving an equal share of the nodes
+export CTS_CENTRES            = 4
+# node balance: the share of each node's estimated lag that its pads add, at
+# most this many pads, the pad cells and the smaller node cells from the
+# slowest, and the tolerance in ps
+export CTS_NODE_BALANCE       = 0.75
+export CTS_NODE_PADS          = 3
+export CTS_PAD_CELLS          = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+export CTS_NODE_SLOW_CELLS    = BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_NODE_TOLERANCE     = 2.0
 export CTS_TRUNK_REPEATERS    = 1
 # the estimates after the tree and after global routing take 1.2 times the
 # platform's wire capacitance. On run I's routed database, the extracted
@@ -35,3 +45,8 @@ export CTS_TRUNK_SPACING      = 0.072
 export CTS_GATE_SLEW          = 45
 # the tree step sees only the port's net, which has one sink, and skips it
 export CTS_ARGS               = -clk_nets clk
+# percent below the slew limit for the repair after the tree, and um of wire
+# that it leaves unbuffered: the resizer's own optimum for the estimate's wire
+# parasitics is 139 um, and 60 um buffered 853 wires and cost 30 ps of setup
+export REPAIR_SLEW_MARGIN     = 20
+export REPAIR_MAX_WIRE        = 130

@@ -98,164 +98,199 @@ set markers_before [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
 report_figures before
 puts "ECO before: $markers_before router markers"
 
-step "remove fillers" {
-  remove_fillers
-  set pins_before [net_pins]
+# metal-free mode: setup is repaired by threshold-voltage swaps alone. A
+# swap between the LVT and SLVT flavours of a cell keeps its outline and its
+# pins, so the routed wires stand as they are and no route is run. Every
+# other change is refused.
+if {$::env(ECO_METAL_FREE)} {
+  source [file join [file dirname [info script]] eco_guard.tcl]
+  proc master_outline {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [list [$master getWidth] [$master getHeight]]
+  }
   set places_before [inst_places]
-}
-
-# layers as the route stage sets them. Its hook is not sourced here, because
-# it turns the incremental global route off.
-step "start incremental" {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock [join $::env(CTS_TRUNK_LAYERS) -]
-  global_route -start_incremental
-}
-
-# scan_en is released for the design rules, because the resizer leaves a
-# constant net alone while sign-off still checks the slew at its loads, and
-# for hold, so that the shift paths get their buffers as after the clock tree
-step "repair design" {
-  unset_case_analysis [get_ports scan_en]
-  repair_design -verbose
-  set_case_analysis 0 [get_ports scan_en]
-}
-
-set setup_args {}
-if {$::env(ECO_SETUP_MAX_ITERATIONS) ne ""} {
-  lappend setup_args -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
-}
-# setup repair keeps the existing buffers. Removing one merges the routes of
-# two nets, which fails with GRT-0703 on the routes read from the database.
-step "repair setup" {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(ECO_REPAIR_TNS) -skip_buffer_removal {*}$setup_args -verbose
-}
-
-step "repair hold" {
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  set_case_analysis 0 [get_ports scan_en]
-}
-report_figures repaired
-
-# only new and resized cells may move: every other placed cell is locked
-# through the legalisation and released after it
-step "detailed placement" {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {![dict exists $places_before $name]} continue
-    if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set pins_before [net_pins]
+  # the global router follows every swap, and without its incremental state
+  # it stopped the swaps with a segmentation fault; its routes are not used
+  step "start incremental" {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock [join $::env(CTS_TRUNK_LAYERS) -]
+    global_route -start_incremental
   }
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  step "repair setup by threshold voltage" {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -repair_tns $::env(ECO_REPAIR_TNS) -sequence vt_swap -skip_pin_swap \
+      -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
+      -skip_last_gasp -verbose
   }
-  check_placement -verbose
-  puts "ECO: [llength $locked] cells held in place"
-}
+  set swapped [metal_free_swaps $places_before [inst_places] $pins_before [net_pins] master_outline]
+  puts "ECO: $swapped cells swapped to another threshold voltage, none moved, wires kept"
+  report_figures after
+  step write {
+    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  }
+  puts "ECO: [expr {[clock seconds] - $eco_start}] s in all"
+} else {
 
-# wires of every net whose pins changed, or whose cells were resized or moved
-step "destroy wires" {
-  set places_after [inst_places]
-  set changed_insts [dict create]
-  dict for {name place} $places_after {
-    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-      dict set changed_insts $name 1
+  step "remove fillers" {
+    remove_fillers
+    set pins_before [net_pins]
+    set places_before [inst_places]
+  }
+
+  # layers as the route stage sets them. Its hook is not sourced here, because
+  # it turns the incremental global route off.
+  step "start incremental" {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock [join $::env(CTS_TRUNK_LAYERS) -]
+    global_route -start_incremental
+  }
+
+  # scan_en is released for the design rules, because the resizer leaves a
+  # constant net alone while sign-off still checks the slew at its loads, and
+  # for hold, so that the shift paths get their buffers as after the clock tree
+  step "repair design" {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -verbose
+    set_case_analysis 0 [get_ports scan_en]
+  }
+
+  set setup_args {}
+  if {$::env(ECO_SETUP_MAX_ITERATIONS) ne ""} {
+    lappend setup_args -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
+  }
+  # setup repair keeps the existing buffers. Removing one merges the routes of
+  # two nets, which fails with GRT-0703 on the routes read from the database.
+  step "repair setup" {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -repair_tns $::env(ECO_REPAIR_TNS) -skip_buffer_removal {*}$setup_args -verbose
+  }
+
+  step "repair hold" {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  report_figures repaired
+
+  # only new and resized cells may move: every other placed cell is locked
+  # through the legalisation and released after it
+  step "detailed placement" {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      set name [$inst getName]
+      if {![dict exists $places_before $name]} continue
+      if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
+    set_placement_padding -global \
+      -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts "ECO: [llength $locked] cells held in place"
   }
-  set pins_after [net_pins]
-  set touched 0
-  set destroyed 0
-  set block [ord::get_db_block]
-  dict for {name pins} $pins_after {
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-    if {!$changed} {
-      foreach pin $pins {
-        if {[dict exists $changed_insts [file dirname $pin]]} { set changed 1; break }
+
+  # wires of every net whose pins changed, or whose cells were resized or moved
+  step "destroy wires" {
+    set places_after [inst_places]
+    set changed_insts [dict create]
+    dict for {name place} $places_after {
+      if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+        dict set changed_insts $name 1
       }
     }
-    if {!$changed} continue
-    incr touched
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "ECO: [dict size $changed_insts] cells new, resized or moved, $touched nets touched, wires of $destroyed destroyed"
-}
-
-step "global route" {
-  global_route -end_incremental -allow_congestion -verbose
-}
-
-# A detailed route on a routed block can stop with DRT-1231 on a pin of a net
-# that the repairs never touched. That net's wires are destroyed as well and
-# the route is run again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-step "detailed route" {
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {![string match *DRT-1231* $message] || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
-      error $message
-    }
-    set nets {}
-    foreach {- name} [regexp -all -inline {net ([^ ,.]+)} $message] {
-      lappend nets $name
-    }
-    foreach {- pin} [regexp -all -inline {[Pp]in ([^ ,]+/[^ ,.]+)} $message] {
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [[$iterm getNet] getName]
+    set pins_after [net_pins]
+    set touched 0
+    set destroyed 0
+    set block [ord::get_db_block]
+    dict for {name pins} $pins_after {
+      set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+      if {!$changed} {
+        foreach pin $pins {
+          if {[dict exists $changed_insts [file dirname $pin]]} { set changed 1; break }
+        }
       }
-    }
-    if {$nets eq {}} { error $message }
-    foreach name [lsort -unique $nets] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      if {!$changed} continue
+      incr touched
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr destroyed
       }
     }
-    puts "ECO: DRT-1231, wires of [join [lsort -unique $nets]] destroyed, route again"
+    puts "ECO: [dict size $changed_insts] cells new, resized or moved, $touched nets touched, wires of $destroyed destroyed"
   }
-}
 
-step fill {
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-}
+  step "global route" {
+    global_route -end_incremental -allow_congestion -verbose
+  }
 
-step write {
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
-}
+  # A detailed route on a routed block can stop with DRT-1231 on a pin of a net
+  # that the repairs never touched. That net's wires are destroyed as well and
+  # the route is run again.
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  step "detailed route" {
+    for {set attempt 0} {1} {incr attempt} {
+      if {![catch {detailed_route {*}$route_args} message]} break
+      if {![string match *DRT-1231* $message] || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
+        error $message
+      }
+      set nets {}
+      foreach {- name} [regexp -all -inline {net ([^ ,.]+)} $message] {
+        lappend nets $name
+      }
+      foreach {- pin} [regexp -all -inline {[Pp]in ([^ ,]+/[^ ,.]+)} $message] {
+        set iterm [[ord::get_db_block] findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+      if {$nets eq {}} { error $message }
+      foreach name [lsort -unique $nets] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "ECO: DRT-1231, wires of [join [lsort -unique $nets]] destroyed, route again"
+    }
+  }
 
-step "extract after" {
-  extract_routed $::env(OBJECTS_DIR)/5_4_eco_after.spef
-}
-set markers_after [marker_count $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-report_figures after
-puts "ECO after: $markers_after router markers"
-puts "ECO: [expr {[clock seconds] - $eco_start}] s in all"
+  step fill {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+  }
 
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
-}
-if {$markers_before >= 0 && $markers_after > $markers_before} {
-  error "ECO: the route left $markers_after markers, more than the $markers_before before"
+  step write {
+    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  }
+
+  step "extract after" {
+    extract_routed $::env(OBJECTS_DIR)/5_4_eco_after.spef
+  }
+  set markers_after [marker_count $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  report_figures after
+  puts "ECO after: $markers_after router markers"
+  puts "ECO: [expr {[clock seconds] - $eco_start}] s in all"
+
+  if {![design_is_routed]} {
+    error "ECO: nets left unrouted"
+  }
+  if {$markers_before >= 0 && $markers_after > $markers_before} {
+    error "ECO: the route left $markers_after markers, more than the $markers_before before"
+  }
 }

@@ -41,7 +41,7 @@ hooks_hash = $$(cat $(2) | sha1sum | cut -d' ' -f1)
 flow_stale = [ ! -f $(1) ] || [ "$(hooks_hash)" != "$$(cat $(1).hooks 2>/dev/null)" ]
 flow_stamp = echo "$(hooks_hash)" > $(1).hooks
 
-.PHONY: synth floorplan gp place cts grt route eco final flow-clean-synth floorplan-test
+.PHONY: synth floorplan gp place cts grt route eco eco-guard-test final flow-clean-synth floorplan-test
 
 # the flow copies the SDC into its results, so it gets a wrapper that sources
 # the real one by path. The slow corner is timed with the aging derate.
@@ -96,11 +96,13 @@ route: grt
 	$(FLOW_MAKE) route
 	$(call flow_stamp,$(ROUTE_ODB),$(DETAIL_ROUTE_HOOKS))
 
-# repair on the routed database, with an incremental route; its result
-# replaces 5_route.odb, which the finish stage reads. Not yet part of the
-# chain to the final database: its one test stopped in the incremental
-# detailed route, which routed every net again.
-ECO_HOOKS := $(addprefix $(FLOW_DIR)/,eco.mk eco.tcl)
+# repair on the routed database; its result replaces 5_route.odb, which the
+# finish stage reads. By default (ECO_METAL_FREE = 1) it repairs setup by
+# threshold-voltage swaps alone, which keep every wire, and it is part of the
+# chain to the final database. The full repair with an incremental route
+# (ECO_METAL_FREE = 0) is not: its incremental detailed route ran out of
+# memory in every test.
+ECO_HOOKS := $(addprefix $(FLOW_DIR)/,eco.mk eco.tcl eco_guard.tcl)
 ECO_ODB   := $(FLOW_RESULTS)/5_4_eco.odb
 
 eco: route
@@ -111,8 +113,12 @@ eco: route
 	  $(call flow_stamp,$(ECO_ODB),$(ECO_HOOKS)); \
 	fi
 
+# the metal-free ECO's guard, on good and bad changes
+eco-guard-test:
+	tclsh tests/eco/test_eco_guard.tcl
+
 # fill, the final database and the GDS
-final: route
+final: eco
 	if $(call flow_stale,$(FINAL_ODB),$(FINAL_HOOKS)); then $(FLOW_MAKE) clean_finish; fi
 	$(FLOW_MAKE) finish
 	$(call flow_stamp,$(FINAL_ODB),$(FINAL_HOOKS))

@@ -9,3 +9,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # that kept overflow left no routes for the parasitics (EST-0005)
 export SKIP_ANTENNA_REPAIR    = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# ps, margins of the repairs after global routing, and percent below the
+# slew limit (route_pre.tcl)
+export GRT_SETUP_SLACK_MARGIN = 25
+export GRT_HOLD_SLACK_MARGIN  = 20
+export GRT_SLEW_MARGIN        = 20
