@@ -302,4 +302,9 @@ A second test, on run I's routed database at 3 threads, found the following:
 * The routed database carries guides for all 78,510 nets, so the detailed router reads all of them, and track assignment covers every net. This build of the router leaves a net that still has wires alone in its first three rounds. A probe that rerouted 246 nets had 1,301 markers at 80% of the first round.
 * The first round's memory grows by about 5 GB for each tenth of the die, with or without the guides of untouched nets (7.8, 13.0 and 15.8 GB at 10%, 20% and 22% with them cleared). At 3 threads beside a full run, the route was stopped at 16 GB each time. The global route with ``-end_incremental`` took 917 s for 3,734 nets and left an overflow of 3,239.
 
-The stage therefore has no routed result and stays outside the chain that ``make signoff`` runs. Clearing the guides of untouched nets is not in the script, because a net whose wires the DRT-1231 retry deletes would then have neither wires nor guides. The full reroute with every guide kept was not tried, since the first route took 14.9 CPU hours and peaked at 15.75 GB.
+The full repair therefore has no routed result and stays outside the chain that ``make signoff`` runs. Clearing the guides of untouched nets is not in the script, because a net whose wires the DRT-1231 retry deletes would then have neither wires nor guides. The full reroute with every guide kept was not tried, since the first route took 14.9 CPU hours and peaked at 15.75 GB.
+
+A third test, on run J's routed database at 3 threads (0bcc6b1's ``flow/eco.tcl`` before its guard moved to ``flow/eco_guard.tcl``), tried a metal-free mode, now the stage's default (``ECO_METAL_FREE = 1``). It repairs setup by threshold-voltage swaps alone (``repair_timing -sequence vt_swap`` with pin swaps, cloning, buffering, buffer removal, downsizing and the last gasp turned off). A swap between the LVT and SLVT flavours of a cell keeps its outline and its pins, so no wire changes and no route is run; the stage refuses any new, removed, moved or reconnected cell and any master that is not a flavour of the same cell with the same outline. Its first try stopped with a segmentation fault in the global router's callback at the first swap, because no incremental global route had been started; the stage now starts one (5 s) and does not use it. The second try took 385 s: load 28 s, extraction 149 s, repair 145 s. It swapped 135 cells and took setup at the slow corner (``SS_aged``), read on the extracted parasitics with the swapped cells' nets estimated, from -25.0 ps (53 endpoints, TNS -288.9 ps) to +5.1 ps (none). Hold at the fast corner stayed at -9.2 ps (54 endpoints; this stage reads one extraction for both corners, and sign-off read -4.6 ps at FF) and the slew misses went from 1,668 to 1,663. That database was not judged by sign-off. The guard is tested on good and bad changes by ``make eco-guard-test``, which CI runs; each of nine bad changes is refused with its own message.
+
+With this mode ``make final`` now follows ``make eco``, so the swaps are in the chain that ``make signoff`` runs. Hold and slew are not repaired after routing: both need new or larger cells, and so the incremental route that ran out of memory.
+
