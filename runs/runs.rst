@@ -2,7 +2,7 @@
 Runs
 ======
 
-Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to J went on to the clock tree and routing, and G, I and J through ``make signoff``. Their timing is given at the last stage that they reached.
+Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to K went on to the clock tree and routing, G, I and J through ``make signoff``, and K was stopped in detailed routing. Their timing is given at the last stage that they reached.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +128,17 @@ Runs A to E were made with ``make place`` (or the stages up to it) from the comm
      - 11,215
      - 177.9 x 117.2
      - Run J
+   * - K
+     - 0bcc6b1, stopped in detailed routing
+     - make signoff, stopped at round 14 of detailed routing
+     - +8.0 after global route (``SS_aged``, estimated)
+     - 0.0
+     - +11.7 after global route (estimated)
+     - 0
+     - 600 router markers after round 13
+     - 12,090 at global route
+     - 177.9 x 117.2
+     - Run K
 
 Run F
 =====
@@ -290,6 +301,25 @@ Not run in this run: the ECO stage, which is outside the chain to the final data
 
 .. image:: route_layout_run_j.png
    :width: 600
+
+Run K
+=====
+
+Run K tried the next fixes for run J's misses, in one ``make signoff THREADS=14 NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 0bcc6b1, in a clean clone with an empty build folder and an empty home folder, from 01:02 UTC:
+
+* The tree's top has four centre buffers, each driving four of sixteen nodes, in place of one centre buffer driving eight (run J: 61 fF and 87.7 ps of slew at the far node). After the tree, each early node gets three quarters of its estimated lag as delay, from pads (``BUFx2``) in front of it and a smaller node cell, within 45 ps of slew at its groups.
+* The repair after the tree keeps 20% below the slew limit and buffers wires over 130 um (the ``scan_out`` wires were up to 172 um); the repair after global routing keeps 20% below the slew limit and margins of 25 ps for setup and 20 ps for hold (run J: +5.0 and +10 ps estimated, -25.0 and -4.6 ps extracted).
+* The metal-free ECO stage joins the chain before the finish stage.
+
+Up to placement the run repeated run J exactly (the same detailed placement hash). The tree step placed 479 clock buffers and 4 pads, and the estimated node arrivals at their groups went from 170.5-200.4 ps to 185.8-198.8 ps. Its design repair found 3,113 slew violations (run J: 937) and 73 wires over 130 um, and inserted 4,302 buffers (run J: 2,172); timing repair took setup from -185.4 ps to +5.0 ps and hold to +10.0 ps with 2,306 hold buffers (run J: 1,888). The step took 46 minutes (run J: 36).
+
+Global routing ended with no overflow. Its design repair inserted 1,960 buffers for 1,437 slew violations. Setup repair went from -218.7 ps to +8.0 ps, short of its 25 ps margin on 109 endpoints, with 4,053 threshold swaps. Hold repair from -13.7 ps on 4,972 endpoints stopped at +11.7 ps, short of its 20 ps margin (RSZ-0064). The step took 77 minutes (run J: 24), 65 of them in the timing repair.
+
+Detailed routing then converged far more slowly than run J's: 76,593 markers after round 0, 5,863 after round 3, 1,497 after round 7 and 600 after round 13 (run J: 68,817, 2,858, 213 and 23). Rounds took 10 to 12 minutes each by then, so the 30 rounds would have ended near 08:00 UTC, after the session's end, and the run was stopped at 05:10 UTC in round 14, 4 hours 8 minutes after it began. The markers lay mostly in one spot of the pool at 120-150 by 75-100 um, on M2 to M4 (EOL keep-out, shorts, EOL spacing).
+
+The cause is in the global-route database. Against run J's, it holds 90,722 cells in place of 82,224 and 12,090 um2 of cell area in place of 11,292: 7,401 hold buffers in place of 2,199, 5,437 long-wire buffers in place of 3,301, and 2,368 slew buffers in place of 1,395. In the spot of the markers the cells cover 78.9% of the area, against 72.8% in run J, with 424 hold buffers in place of 200. The 20 ps hold margin after global routing is therefore what cost most; run J's hold misses were 9 endpoints by at most 4.6 ps, which do not call for a margin on every endpoint.
+
+Not run in this run: detailed routing to its end, the ECO stage, the finish stage and sign-off.
 
 Clapboard-SCB ECO stage
 =======================
