@@ -321,6 +321,19 @@ The cause is in the global-route database. Against run J's, it holds 90,722 cell
 
 Not run in this run: detailed routing to its end, the ECO stage, the finish stage and sign-off.
 
+Run K, routed in five rounds
+----------------------------
+
+To judge run K's clock tree and repairs on extracted parasitics within the session, its global-route database was routed again in a separate clone and build folder at 0bcc6b1, with the detailed route stopped after round 5 (``DETAILED_ROUTE_END_ITERATION=5`` on the command line, at 14 threads, 43 minutes, 2,042 markers left). The metal-free ECO stage and the finish stage followed, then ``signoff run`` with ``--only corners,parasitics,slack,clocks,electrical`` at 12 threads and the own checks of clock slew, clock tree, clock layers and SLVT share. This is not a sign-off: 192 of 88,783 nets carry no or partial parasitics because their routes are unfinished (the parasitics check fails), the markers' detours are in the wires, and the ``clocks`` check gave no line in the log.
+
+* The ECO stage read -50.9 ps of setup at the slow corner (53 endpoints) and took it to -8.9 ps (1 endpoint) with 66 threshold-voltage swaps, in 224 s.
+* Sign-off's slack: setup -5.5 ps at SS_aged on one endpoint, an input path from ``req_data[217]`` to ``u_ingress.ready``; +45.5 ps at SS, +219 ps at TT, +312 ps at FF; hold met at every corner, +6.5 ps worst at FF (run J: -25.0 ps on 53 endpoints, and -4.6 ps hold).
+* Electrical: slew over the limit on 380 pins at SS, up to 0.241 ns (run J: 1,666 pins, up to 0.245 ns); 153 at TT and 109 at FF. Capacitance and fanout met.
+* Clock tree: insertion delay 277.5 ps and skew 45.5 ps at SS_aged (run J: 304.9 and 74.8 ps). Clock slew 74.1 ps at ``clock_node_0/A`` at SS (run J: 87.7 ps), 71.2 ps at TT and 71.5 ps at FF, still over 60 ps. Clock layers: 91 of 103 nets fail (run J: 82 of 88); one centre net, ``clock_centre_1_net``, has 75.8 um below M6.
+* SLVT share 7.38% (limit 28%).
+
+Read with the unfinished routes in mind, the balanced tree took the skew from 74.8 to 45.5 ps and, with the ECO's swaps, setup from -25.0 ps on 53 endpoints to -5.5 ps on one input path. The 20 ps hold margin after global routing left +6.5 ps at FF, where run J's 10 ps left -4.6 ps, so a margin near 15 ps is what the two runs point to, at far fewer buffers than run K's.
+
 Clapboard-SCB ECO stage
 =======================
 

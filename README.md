@@ -4,7 +4,7 @@ Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster 
 
 ![Routed layout, run I](runs/layout_small.png)
 
-**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Run J then tried the fixes for run I's misses (a wider and better placed clock tree top, the scan enable repair, and repairs against 1.2 times the estimated wire capacitance). It took setup at SS_aged from -72.5 to -25.0 ps and the slew misses from 13,313 to 1,666 pins, but missed hold by 4.6 ps and left 8 router markers, so its verdict is `SIGNOFF FAIL` on routing, with slack and electrical open. Judged again with the pending list renewed from run J and its record, the same database gives `SIGNOFF OPEN` (26 passed; routing, slack and electrical open). Run J was stopped in detailed routing and finished at a later commit, so it is not one uninterrupted run. Each miss of run J stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open in the release. Run K, a `make signoff` at 0bcc6b1 in a clean checkout, tried the next fixes (four centre buffers over sixteen balanced nodes, repair margins, and a metal-free ECO stage in the chain). Its 20 ps hold margin after global routing added about 5,200 hold buffers, and detailed routing converged so slowly (600 markers after 13 rounds, 10 to 12 minutes a round) that the run was stopped in round 14; run J's figures therefore still stand ("Run K" in the run record).
+**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Run J then tried the fixes for run I's misses (a wider and better placed clock tree top, the scan enable repair, and repairs against 1.2 times the estimated wire capacitance). It took setup at SS_aged from -72.5 to -25.0 ps and the slew misses from 13,313 to 1,666 pins, but missed hold by 4.6 ps and left 8 router markers, so its verdict is `SIGNOFF FAIL` on routing, with slack and electrical open. Judged again with the pending list renewed from run J and its record, the same database gives `SIGNOFF OPEN` (26 passed; routing, slack and electrical open). Run J was stopped in detailed routing and finished at a later commit, so it is not one uninterrupted run. Each miss of run J stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open in the release. Run K, a `make signoff` at 0bcc6b1 in a clean checkout, tried the next fixes (four centre buffers over sixteen balanced nodes, repair margins, and a metal-free ECO stage in the chain). Its 20 ps hold margin after global routing added about 5,200 hold buffers, and detailed routing converged so slowly (600 markers after 13 rounds, 10 to 12 minutes a round) that the run was stopped in round 14; run J's figures therefore still stand ("Run K" in the run record). Routed again in five rounds only, outside the sign-off chain and with 192 nets unfinished, run K's database read a skew of 45.5 ps (run J: 74.8), setup -5.5 ps on one input path after the ECO's swaps, hold met, and 380 slew pins ("Run K, routed in five rounds").
 
 ## Targets
 
@@ -46,7 +46,7 @@ Open, each with run J's figure and cause in `signoff/pending`:
 - Eight router markers at two spots on M2, which the router held from round 25 to round 50. The route stage now stops after 30 rounds.
 - The ECO stage (`make eco`) now runs in the chain of `make signoff` in a metal-free mode: it repairs setup by threshold-voltage swaps alone, which keep every wire (on run J's routed database, -25.0 to +5.1 ps at SS_aged with 135 swaps). Hold and slew repair after routing need new or larger cells and an incremental route, which ran out of memory in every test, so they stay open. The findings are in the run record.
 
-Three full runs (G, I and J) have now attempted setup and electrical, and two (I and J) the clock slew and clock layers, each with a different fix at its cause; run K's attempt at all four was stopped in detailed routing. The next run should keep run K's tree and ECO stage and drop its hold margin after global routing back to 10 ps, since run J's hold misses were 9 endpoints by at most 4.6 ps. The reasons are in the pending list and in the run record.
+Three full runs (G, I and J) have now attempted setup and electrical, and two (I and J) the clock slew and clock layers, each with a different fix at its cause; run K's attempt at all four was stopped in detailed routing. The next run should keep run K's tree and ECO stage and set the hold margin after global routing near 15 ps: 10 ps left -4.6 ps at FF in run J, and 20 ps left +6.5 ps in run K's five-round route at the cost of about 5,200 more hold buffers. The reasons are in the pending list and in the run record.
 
 ## Repository
 
