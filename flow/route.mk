@@ -10,7 +10,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR    = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ps, margins of the repairs after global routing, and percent below the
-# slew limit (route_pre.tcl)
+# slew limit (route_pre.tcl). The hold margin covers every endpoint but the
+# scan hops under one clock group buffer, which get the scan hold margin
+# (route_hold.tcl).
 export GRT_SETUP_SLACK_MARGIN = 25
 export GRT_HOLD_SLACK_MARGIN  = 20
+export GRT_SCAN_HOLD_SLACK_MARGIN = 12
 export GRT_SLEW_MARGIN        = 20
