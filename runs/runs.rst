@@ -334,6 +334,15 @@ To judge run K's clock tree and repairs on extracted parasitics within the sessi
 
 Read with the unfinished routes in mind, the balanced tree took the skew from 74.8 to 45.5 ps and, with the ECO's swaps, setup from -25.0 ps on 53 endpoints to -5.5 ps on one input path. The 20 ps hold margin after global routing left +6.5 ps at FF, where run J's 10 ps left -4.6 ps, so a margin near 15 ps is what the two runs point to, at far fewer buffers than run K's.
 
+Run L
+=====
+
+Run L is one ``make signoff THREADS=14 NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 221231d, in a clean clone with an empty build folder and an empty home folder, from 06:51 UTC. It keeps run K's tree, repairs and ECO stage and changes one thing: the hold repair after global routing runs in two passes (``flow/route_hold.tcl``). The first repairs setup and hold on every endpoint with a 12 ps hold margin; the second repairs hold with a 20 ps margin on every endpoint except the 6,327 of 8,557 scan hops whose two flops hang under one clock group buffer, which a hold-only false path hides from that pass alone. The false path is removed before the stage writes its database, and the stage fails if the constraints then hold a different number of path exceptions. That guard was seen to fail (FLW-0962, "1 path exceptions after the second pass, against 0 before it") on run K's tree-step database with the removal skipped, and to pass with it; in the same trial a hidden hop's hold slack read infinite during the second pass and 39.0 ps before and after it.
+
+Up to the tree step the run repeated run K exactly: the same placement hash, and the same tree-step database (47 minutes). Global routing took 57 minutes (run K: 77) with no overflow. Its design repair and setup repair matched run K's (1,960 buffers; setup +8.0 ps estimated, short of the 25 ps margin on 109 endpoints). The first hold pass added 697 hold buffers; the second found 1,495 endpoints under 20 ps, added 1,469 hold buffers, and stopped at +11.7 ps (RSZ-0064) on a shift hop between two node nets. The worst hold slack after the false path's removal read +11.2 ps. The global-route database holds 87,801 instances (run K: 90,722, run J: 82,224) and 4,472 hold buffers (run K: 7,401, run J: 2,199), 2,545 of them driving a scan input (run K: 5,362). The long-wire and slew buffers of the tree step are run K's: 5,437 and 2,368 (run J: 3,301 and 1,395). In the pool's dense spot at 120-150 by 75-100 um the cells cover 78.6% of the area (run K: 78.9%, run J: 72.8%).
+
+Detailed routing nevertheless converged as slowly as run K's: 74,861 markers after round 0, 5,995 after round 3, 1,304 after round 7, 376 after round 12 and 291 after round 14 (run K: 76,593, 5,863, 1,497 and 774 after round 12; run J: 68,817, 2,858, 213 and 23 after round 13). From round 11 on a round took 6 to 9 minutes while using little more than one core, because the markers sit in one spot. The hold buffers were therefore not what slowed run K's route; the tree step's long-wire and slew buffers, which run K and run L share and run J did not have, are the next suspect.
+
 Clapboard-SCB ECO stage
 =======================
 
