@@ -2,6 +2,7 @@
 # then legal places for its buffers. The tree step itself is then given only
 # the port's net, which drives the root buffer alone, so it builds nothing.
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 detailed_placement
 check_placement
 
