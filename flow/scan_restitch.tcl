@@ -9,7 +9,8 @@
 # tree only down to a node or a centre buffer and is timed with the hold
 # margin of that whole part of the tree: in run L the global-route stage's
 # second hold pass put 1,469 hold buffers on them and other paths, and in the
-# pool's densest spot 373 of the 390 hold buffers served hops between groups.
+# pool's densest spot 236 of the 390 hold buffers drove the scan input at the
+# end of a hop between groups, and 137 drove another hold buffer.
 #
 # Each chain keeps its flops, its first net and its last flop (a register that
 # reset clears, so that scan_out is known). The flops before the last are

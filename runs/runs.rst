@@ -2,7 +2,7 @@
 Runs
 ======
 
-Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to K went on to the clock tree and routing, G, I and J through ``make signoff``, and K was stopped in detailed routing. Their timing is given at the last stage that they reached.
+Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to L went on to the clock tree and routing, G, I and J through ``make signoff``; K was stopped in detailed routing, and L was still in its detailed routing when this record was last written. Their timing is given at the last stage that they reached.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +139,17 @@ Runs A to E were made with ``make place`` (or the stages up to it) from the comm
      - 12,090 at global route
      - 177.9 x 117.2
      - Run K
+   * - L
+     - 221231d, in detailed routing at the time of writing
+     - make signoff, round 23 of detailed routing at 12:30 UTC
+     - -7.2 (``SS_aged``, extracted, ten-round route; not a sign-off)
+     - -22.5
+     - +1.8 (FF, the same)
+     - 0
+     - 135 router markers after round 22
+     - 11,877 at global route
+     - 177.9 x 117.2
+     - Run L
 
 Run F
 =====
@@ -341,7 +352,28 @@ Run L is one ``make signoff THREADS=14 NUM_CORES=14 SIGNOFF_ARGS=--record`` at c
 
 Up to the tree step the run repeated run K exactly: the same placement hash, and the same tree-step database (47 minutes). Global routing took 57 minutes (run K: 77) with no overflow. Its design repair and setup repair matched run K's (1,960 buffers; setup +8.0 ps estimated, short of the 25 ps margin on 109 endpoints). The first hold pass added 697 hold buffers; the second found 1,495 endpoints under 20 ps, added 1,469 hold buffers, and stopped at +11.7 ps (RSZ-0064) on a shift hop between two node nets. The worst hold slack after the false path's removal read +11.2 ps. The global-route database holds 87,801 instances (run K: 90,722, run J: 82,224) and 4,472 hold buffers (run K: 7,401, run J: 2,199), 2,545 of them driving a scan input (run K: 5,362). The long-wire and slew buffers of the tree step are run K's: 5,437 and 2,368 (run J: 3,301 and 1,395). In the pool's dense spot at 120-150 by 75-100 um the cells cover 78.6% of the area (run K: 78.9%, run J: 72.8%).
 
-Detailed routing nevertheless converged as slowly as run K's: 74,861 markers after round 0, 5,995 after round 3, 1,304 after round 7, 376 after round 12 and 291 after round 14 (run K: 76,593, 5,863, 1,497 and 774 after round 12; run J: 68,817, 2,858, 213 and 23 after round 13). From round 11 on a round took 6 to 9 minutes while using little more than one core, because the markers sit in one spot. The hold buffers were therefore not what slowed run K's route; the tree step's long-wire and slew buffers, which run K and run L share and run J did not have, are the next suspect.
+Detailed routing nevertheless converged as slowly as run K's: 74,861 markers after round 0, 5,995 after round 3, 1,304 after round 7, 376 after round 12 and 291 after round 14 (run K: 76,593, 5,863, 1,497 and 774 after round 12; run J: 68,817, 2,858, 213 and 23 after round 13). From round 11 on a round took 6 to 12 minutes while using little more than one core, because the markers sit in one spot; after round 22 there were 135 markers (run J: 8 after round 25). At 12:30 UTC the route was in round 23 of its 30, about 5 hours 40 minutes after the run began, so the run had not reached sign-off when this record was last written.
+
+The hold buffers saved were not in the markers' spot. In the pool's dense spot the global-route database holds 390 hold buffers (run K: 424, run J: 200), 236 of them drive the scan input at the end of a hop between two clock group buffers, 137 drive another hold buffer, 13 end a hop under one group buffer and 4 drive other pins. The second pass keeps its 20 ps margin on hops between groups, and in the pool, where the entries' clock gate clones interleave, most hops run between groups. Beside them the spot holds 348 long-wire and 209 slew buffers (run J: 193 and 144), most on the clock gates' enables (``ENA``) and the scan enables (``SE``). So the cells that crowd the spot are the tree step's long-wire and slew buffers, which runs K and L share and run J did not have, and the hold buffers on shift hops between groups.
+
+
+Run L, routed in ten rounds
+---------------------------
+
+As with run K, run L's global-route database was routed again in a separate clone and build folder at 221231d, with the detailed route stopped after round 10 (``DETAILED_ROUTE_END_ITERATION=10``, 12 threads, 619 markers left; it repeated the full run's rounds exactly), then the ECO stage, the finish stage, ``signoff run`` with ``--only corners,parasitics,slack,clocks,electrical`` at 6 threads (1,197 s) and the own checks of clock slew, clock tree, clock layers and SLVT share. This is not a sign-off: 545 of 85,854 nets carry no or partial parasitics because their routes are unfinished, so the parasitics check fails, and the markers' detours are in the wires.
+
+* The ECO stage read -81.4 ps of setup at the slow corner (80 endpoints) and took it to -29.3 ps (9 endpoints) with 183 threshold-voltage swaps, in 315 s. Hold read +6.3 ps and 379 slew misses before and after.
+* Sign-off's slack: setup -7.2 ps at ``SS_aged`` on 6 endpoints (TNS -22.5 ps), worst from register file bank 0's read data to bank 3's write data, a path whose macro timing is typical only; +48.8 ps at SS, +222.4 ps at TT, +314.8 ps at FF; shift +6.29 ns. Hold met at every corner, +1.8 ps worst at FF (run K's five-round route: +6.5 ps with one 20 ps margin; run J: -4.6 ps with 10 ps).
+* Electrical: slew over the limit on 353 pins at SS and ``SS_aged``, up to 0.191 ns; 156 at TT and 112 at FF. Capacitance and fanout met.
+* Clocks: sign-off's ``clocks`` check passed, 18 of 18.
+* Own checks: clock slew 73.7 ps at ``clock_node_0/A`` at SS (70.8 ps at TT, 71.1 ps at FF), over 60 ps; insertion delay 280.5 ps and skew 47.9 ps, met; clock layers fail on 90 of 103 nets; SLVT share 7.77%.
+
+So the two hold passes kept hold met on extracted parasitics with 2,929 fewer hold buffers than run K, by a smaller margin (+1.8 against +6.5 ps). Setup at ``SS_aged`` is within 7.2 ps on 6 endpoints after the ECO; slew, clock slew, clock layers and routing stay open.
+
+Scan chains by clock group
+--------------------------
+
+After run L, the chains are ordered by clock group once the tree is built (``flow/scan_restitch.tcl``, sourced by ``cts_pre.tcl``, at 3b38d17). Each chain keeps its flops, its first net and its reset-cleared last flop; the flops before the last are regrouped by their clock group buffer, the groups follow one another from the one nearest the chain's start, each time to the nearest, and inside a group the chain runs in bands of eight rows. On run L's placement with run L's tree the hops between two group buffers went from 2,214 to 188, and the hop wire from 15.7 to 22.7 mm, most of the growth in the pool's chains (chain 14: 1.0 to 2.5 mm). Run again on its own result it changes nothing, and it removed 59 placement buffers that had driven only a moved scan input. The scan chain lengths are unchanged. No full run has used it yet: a tree step and global route at 4 threads from run L's placement was under way when this record was last written, so its effect on the hold buffers and on the pool's dense spot is not known.
 
 Clapboard-SCB ECO stage
 =======================

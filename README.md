@@ -4,7 +4,7 @@ Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster 
 
 ![Routed layout, run I](runs/layout_small.png)
 
-**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Run J then tried the fixes for run I's misses (a wider and better placed clock tree top, the scan enable repair, and repairs against 1.2 times the estimated wire capacitance). It took setup at SS_aged from -72.5 to -25.0 ps and the slew misses from 13,313 to 1,666 pins, but missed hold by 4.6 ps and left 8 router markers, so its verdict is `SIGNOFF FAIL` on routing, with slack and electrical open. Judged again with the pending list renewed from run J and its record, the same database gives `SIGNOFF OPEN` (26 passed; routing, slack and electrical open). Run J was stopped in detailed routing and finished at a later commit, so it is not one uninterrupted run. Each miss of run J stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open in the release. Run K, a `make signoff` at 0bcc6b1 in a clean checkout, tried the next fixes (four centre buffers over sixteen balanced nodes, repair margins, and a metal-free ECO stage in the chain). Its 20 ps hold margin after global routing added about 5,200 hold buffers, and detailed routing converged so slowly (600 markers after 13 rounds, 10 to 12 minutes a round) that the run was stopped in round 14; run J's figures therefore still stand ("Run K" in the run record). Routed again in five rounds only, outside the sign-off chain and with 192 nets unfinished, run K's database read a skew of 45.5 ps (run J: 74.8), setup -5.5 ps on one input path after the ECO's swaps, hold met, and 380 slew pins ("Run K, routed in five rounds"). Run L, a `make signoff` at 221231d, keeps run K's tree and repairs and splits the hold repair after global routing into two passes, so that shift hops under one clock group buffer get 12 ps of margin and every other endpoint 20 ps; it cut the hold buffers from 7,401 to 4,472, but detailed routing converged as slowly as run K's ("Run L" in the run record).
+**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Run J then tried the fixes for run I's misses (a wider and better placed clock tree top, the scan enable repair, and repairs against 1.2 times the estimated wire capacitance). It took setup at SS_aged from -72.5 to -25.0 ps and the slew misses from 13,313 to 1,666 pins, but missed hold by 4.6 ps and left 8 router markers, so its verdict is `SIGNOFF FAIL` on routing, with slack and electrical open. Judged again with the pending list renewed from run J and its record, the same database gives `SIGNOFF OPEN` (26 passed; routing, slack and electrical open). Run J was stopped in detailed routing and finished at a later commit, so it is not one uninterrupted run. Each miss of run J stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open in the release. Run K, a `make signoff` at 0bcc6b1 in a clean checkout, tried the next fixes (four centre buffers over sixteen balanced nodes, repair margins, and a metal-free ECO stage in the chain). Its 20 ps hold margin after global routing added about 5,200 hold buffers, and detailed routing converged so slowly (600 markers after 13 rounds, 10 to 12 minutes a round) that the run was stopped in round 14; run J's figures therefore still stand ("Run K" in the run record). Routed again in five rounds only, outside the sign-off chain and with 192 nets unfinished, run K's database read a skew of 45.5 ps (run J: 74.8), setup -5.5 ps on one input path after the ECO's swaps, hold met, and 380 slew pins ("Run K, routed in five rounds"). Run L, a `make signoff` at 221231d, keeps run K's tree and repairs and splits the hold repair after global routing into two passes, so that shift hops under one clock group buffer get 12 ps of margin and every other endpoint 20 ps. It cut the hold buffers from 7,401 to 4,472, but detailed routing converged as slowly as run K's (135 markers after round 22, rounds of 6 to 12 minutes), so it had not reached sign-off when this was written ("Run L" in the run record). Routed again in ten rounds outside the chain, with 545 nets unfinished, its database read setup -7.2 ps at SS_aged on 6 endpoints after the ECO's swaps, hold met (+1.8 ps at FF), 353 slew pins, skew 47.9 ps and clock slew 73.7 ps ("Run L, routed in ten rounds").
 
 ## Targets
 
@@ -46,7 +46,7 @@ Open, each with run J's figure and cause in `signoff/pending`:
 - Eight router markers at two spots on M2, which the router held from round 25 to round 50. The route stage now stops after 30 rounds.
 - The ECO stage (`make eco`) now runs in the chain of `make signoff` in a metal-free mode: it repairs setup by threshold-voltage swaps alone, which keep every wire (on run J's routed database, -25.0 to +5.1 ps at SS_aged with 135 swaps). Hold and slew repair after routing need new or larger cells and an incremental route, which ran out of memory in every test, so they stay open. The findings are in the run record.
 
-Three full runs (G, I and J) have now attempted setup and electrical, and two (I and J) the clock slew and clock layers, each with a different fix at its cause; run K's attempt at all four was stopped in detailed routing. The next run should keep run K's tree and ECO stage and set the hold margin after global routing near 15 ps: 10 ps left -4.6 ps at FF in run J, and 20 ps left +6.5 ps in run K's five-round route at the cost of about 5,200 more hold buffers. The reasons are in the pending list and in the run record.
+Three full runs (G, I and J) have now attempted setup and electrical, and two (I and J) the clock slew and clock layers, each with a different fix at its cause; runs K and L attempted all four but neither reached sign-off, because detailed routing converged too slowly. What crowds the markers' spot in the pool, read from run L's global-route database, is the tree step's long-wire and slew buffers on the clock gates' enables and the scan enables (348 and 209 there, against 193 and 144 in run J), and hold buffers on shift hops between two clock group buffers. The flow at HEAD therefore orders each scan chain by clock group once the tree is built (`flow/scan_restitch.tcl`, 3b38d17: hops between groups 2,214 to 188 on run L's placement), which no full run has used yet, so `make signoff` at HEAD is not run L's flow. The next step is to judge that change and a narrower long-wire repair at global route, in the pool's dense spot, before the next full run. The reasons are in the pending list and in the run record.
 
 ## Repository
 
@@ -75,7 +75,7 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 make ci
 ```
 
-This runs `signoff run signoff/clapboard.toml --only lock,design,bench,coverage,mutants`, the bad-input tests of the kit additions, the floorplan check, the metal-free ECO's guard on good and bad changes, the own checks and the views' read-back, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and the floorplan check. CI calls it from `.ci/run`. One whole `.ci/run` from a fresh clone with an empty home folder took 1,617 s at 0bcc6b1 (at the lowest priority, beside run K's detailed route at 14 threads), 1,316 s at d933980 (with a sign-off run at 10 threads beside it) and 1,446 s at 320d70d, which is over the 20-minute aim. Bench, coverage and mutants take about 6 minutes of it, and synthesis and global placement most of the rest.
+This runs `signoff run signoff/clapboard.toml --only lock,design,bench,coverage,mutants`, the bad-input tests of the kit additions, the floorplan check, the metal-free ECO's guard on good and bad changes, the own checks and the views' read-back, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and the floorplan check. CI calls it from `.ci/run`. One whole `.ci/run` from a fresh clone with an empty home folder took 1,331 s at 221231d (at the lowest priority, beside run L's tree step at 14 threads), 1,617 s at 0bcc6b1 (at the lowest priority, beside run K's detailed route at 14 threads), 1,316 s at d933980 (with a sign-off run at 10 threads beside it) and 1,446 s at 320d70d, which is over the 20-minute aim. Bench, coverage and mutants take about 6 minutes of it, and synthesis and global placement most of the rest.
 
 `make signoff` builds everything from synthesis to the GDS (`make final`), runs the whole sign-off in every mode and corner, then the own checks, and writes the aged setup report, the clock tree report and the clock-layer report under `build/reports/`. It fails when sign-off fails or an own check misses. It took 10,085 s in run I at 14 threads. Run J's tree step and its repair took 36 minutes and its detailed route 55. `make views` then writes the hand-off views under `build/views/` (about 8 minutes), and `make views-test` reads each one back. Other targets: `make kit`, `make synth`, `make floorplan`, `make gp`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make own-checks`, `make reports`, `make model`.
 
