@@ -46,7 +46,7 @@ Open, each with run J's figure and cause in `signoff/pending`:
 - Eight router markers at two spots on M2, which the router held from round 25 to round 50. The route stage now stops after 30 rounds.
 - The ECO stage (`make eco`) now runs in the chain of `make signoff` in a metal-free mode: it repairs setup by threshold-voltage swaps alone, which keep every wire (on run J's routed database, -25.0 to +5.1 ps at SS_aged with 135 swaps). Hold and slew repair after routing need new or larger cells and an incremental route, which ran out of memory in every test, so they stay open. The findings are in the run record.
 
-Three full runs (G, I and J) have now attempted setup and electrical, and two (I and J) the clock slew and clock layers, each with a different fix at its cause; runs K and L attempted all four but neither reached sign-off, because detailed routing converged too slowly. What crowds the markers' spot in the pool, read from run L's global-route database, is the tree step's long-wire and slew buffers on the clock gates' enables and the scan enables (348 and 209 there, against 193 and 144 in run J), and hold buffers on shift hops between two clock group buffers. The flow at HEAD therefore orders each scan chain by clock group once the tree is built (`flow/scan_restitch.tcl`, 3b38d17: hops between groups 2,214 to 188 on run L's placement), which no full run has used yet, so `make signoff` at HEAD is not run L's flow. The next step is to judge that change and a narrower long-wire repair at global route, in the pool's dense spot, before the next full run. The reasons are in the pending list and in the run record.
+Three full runs (G, I and J) have now attempted setup and electrical, and two (I and J) the clock slew and clock layers, each with a different fix at its cause; runs K and L attempted all four but neither reached sign-off, because detailed routing converged too slowly. What crowds the markers' spot in the pool, read from run L's global-route database, is the tree step's long-wire and slew buffers on the clock gates' enables and the scan enables (348 and 209 there, against 193 and 144 in run J), and hold buffers on shift hops between two clock group buffers. The flow at HEAD therefore orders each scan chain by clock group once the tree is built (`flow/scan_restitch.tcl`, 3b38d17), so `make signoff` at HEAD is not run L's flow. From run L's placement, through global routing only, it took the hops between groups from 2,214 to 188, the hold buffers from 4,472 to 1,737 and the cell cover of the pool's dense spot from 78.6% to 75.7% (run J: 72.8%), with no overflow ("Scan chains by clock group" in the run record). No full run has used it. The next step is a narrower long-wire and slew repair on the clock gates' enables and the scan enables in that spot, judged at global route, and then one full run. The reasons are in the pending list and in the run record.
 
 ## Repository
 
@@ -75,7 +75,7 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 make ci
 ```
 
-This runs `signoff run signoff/clapboard.toml --only lock,design,bench,coverage,mutants`, the bad-input tests of the kit additions, the floorplan check, the metal-free ECO's guard on good and bad changes, the own checks and the views' read-back, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and the floorplan check. CI calls it from `.ci/run`. One whole `.ci/run` from a fresh clone with an empty home folder took 1,331 s at 221231d (at the lowest priority, beside run L's tree step at 14 threads), 1,617 s at 0bcc6b1 (at the lowest priority, beside run K's detailed route at 14 threads), 1,316 s at d933980 (with a sign-off run at 10 threads beside it) and 1,446 s at 320d70d, which is over the 20-minute aim. Bench, coverage and mutants take about 6 minutes of it, and synthesis and global placement most of the rest.
+This runs `signoff run signoff/clapboard.toml --only lock,design,bench,coverage,mutants`, the bad-input tests of the kit additions, the floorplan check, the metal-free ECO's guard on good and bad changes, the own checks and the views' read-back, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and the floorplan check. CI calls it from `.ci/run`. One whole `.ci/run` from a fresh clone with an empty home folder took 1,559 s at 18230c8 and 1,331 s at 221231d (both at the lowest priority, beside run L at 14 threads), 1,617 s at 0bcc6b1 (at the lowest priority, beside run K's detailed route at 14 threads), 1,316 s at d933980 (with a sign-off run at 10 threads beside it) and 1,446 s at 320d70d, which is over the 20-minute aim. Bench, coverage and mutants take about 6 minutes of it, and synthesis and global placement most of the rest.
 
 `make signoff` builds everything from synthesis to the GDS (`make final`), runs the whole sign-off in every mode and corner, then the own checks, and writes the aged setup report, the clock tree report and the clock-layer report under `build/reports/`. It fails when sign-off fails or an own check misses. It took 10,085 s in run I at 14 threads. Run J's tree step and its repair took 36 minutes and its detailed route 55. `make views` then writes the hand-off views under `build/views/` (about 8 minutes), and `make views-test` reads each one back. Other targets: `make kit`, `make synth`, `make floorplan`, `make gp`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make own-checks`, `make reports`, `make model`.
 
