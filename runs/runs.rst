@@ -373,7 +373,7 @@ So the two hold passes kept hold met on extracted parasitics with 2,929 fewer ho
 Scan chains by clock group
 --------------------------
 
-After run L, the chains are ordered by clock group once the tree is built (``flow/scan_restitch.tcl``, sourced by ``cts_pre.tcl``, at 3b38d17). Each chain keeps its flops, its first net and its reset-cleared last flop; the flops before the last are regrouped by their clock group buffer, the groups follow one another from the one nearest the chain's start, each time to the nearest, and inside a group the chain runs in bands of eight rows. On run L's placement with run L's tree the hops between two group buffers went from 2,214 to 188, and the hop wire from 15.7 to 22.7 mm, most of the growth in the pool's chains (chain 14: 1.0 to 2.5 mm). Run again on its own result it changes nothing, and it removed 59 placement buffers that had driven only a moved scan input. The scan chain lengths are unchanged. No full run has used it yet. A tree step at 4 threads from run L's placement, in a clone of 3b38d17 with its own build folder, took 86 minutes: its design repair inserted 4,505 buffers (run L: 4,302), setup repair reached +5.0 ps as in run L, and hold repair found 673 endpoints under its 10 ps margin and inserted 928 hold buffers, against 1,765 endpoints and 2,306 hold buffers in run L. ``make check-scan-shift`` on that tree-step database passed 16 of 16 chains. Its global route, also at 4 threads, ended with no overflow. Setup repair reached +4.5 ps estimated, short of its 25 ps margin on 165 endpoints (run L: +8.0 ps, 109). The first hold pass added 540 hold buffers (run L: 697). 8,353 of the 8,557 scan hops now stay under one clock group buffer, and the second pass added 269 hold buffers (run L: 1,469). It stopped at +13.8 ps on a hop under one group (RSZ-0064), and the worst hold slack after the false path's removal read +10.5 ps. The flow's closing setup figure after global routing (FLW-0009) read -41.4 ps (run L: -72.5, run K: -56.0).
+After run L, the chains are ordered by clock group once the tree is built (``flow/scan_restitch.tcl``, sourced by ``cts_pre.tcl``, at 3b38d17). Each chain keeps its flops, its first net and its reset-cleared last flop; the flops before the last are regrouped by their clock group buffer, the groups follow one another from the one nearest the chain's start, each time to the nearest, and inside a group the chain runs in bands of eight rows. On run L's placement with run L's tree the hops between two group buffers went from 2,214 to 188, and the hop wire from 15.7 to 22.7 mm, most of the growth in the pool's chains (chain 14: 1.0 to 2.5 mm). Run again on its own result it changes nothing, and it removed 59 placement buffers that had driven only a moved scan input. The scan chain lengths are unchanged. No full run has used it yet. A tree step at 4 threads from run L's placement, in a clone of 3b38d17 with its own build folder, took 86 minutes: its design repair inserted 4,505 buffers (run L: 4,302), setup repair reached +5.0 ps as in run L, and hold repair found 673 endpoints under its 10 ps margin and inserted 928 hold buffers, against 1,765 endpoints and 2,306 hold buffers in run L. ``make check-scan-shift`` on that tree-step database passed 16 of 16 chains. Its global route, also at 4 threads, ended with no overflow. Setup repair reached +4.5 ps estimated, short of its 25 ps margin on 165 endpoints (run L: +8.0 ps, 109). The first hold pass added 540 hold buffers (run L: 697). 8,353 of the 8,557 scan hops now stay under one clock group buffer, and the second pass added 269 hold buffers (run L: 1,469). It stopped at +13.8 ps on a scan input (RSZ-0064), and the worst hold slack after the false path's removal read +10.5 ps. The flow's closing setup figure after global routing (FLW-0009) read -41.4 ps (run L: -72.5, run K: -56.0).
 
 Against run L's global-route database:
 
