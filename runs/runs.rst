@@ -2,7 +2,7 @@
 Runs
 ======
 
-Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to L went on to the clock tree and routing, G, I and J through ``make signoff``; K was stopped in detailed routing, and L was still in its detailed routing when this record was last written. Their timing is given at the last stage that they reached.
+Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to L went on to the clock tree and routing, G, I and J through ``make signoff``; K was stopped in detailed routing, and L's sign-off was still running when this record was last written. Their timing is given at the last stage that they reached.
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +140,13 @@ Runs A to E were made with ``make place`` (or the stages up to it) from the comm
      - 177.9 x 117.2
      - Run K
    * - L
-     - 221231d, in detailed routing at the time of writing
-     - make signoff, round 23 of detailed routing at 12:30 UTC
+     - 221231d, sign-off running at the time of writing
+     - make signoff, through the finish stage
      - -7.2 (``SS_aged``, extracted, ten-round route; not a sign-off)
      - -22.5
      - +1.8 (FF, the same)
      - 0
-     - 135 router markers after round 22
+     - 94 router markers after 30 rounds
      - 11,877 at global route
      - 177.9 x 117.2
      - Run L
@@ -352,7 +352,7 @@ Run L is one ``make signoff THREADS=14 NUM_CORES=14 SIGNOFF_ARGS=--record`` at c
 
 Up to the tree step the run repeated run K exactly: the same placement hash, and the same tree-step database (47 minutes). Global routing took 57 minutes (run K: 77) with no overflow. Its design repair and setup repair matched run K's (1,960 buffers; setup +8.0 ps estimated, short of the 25 ps margin on 109 endpoints). The first hold pass added 697 hold buffers; the second found 1,495 endpoints under 20 ps, added 1,469 hold buffers, and stopped at +11.7 ps (RSZ-0064) on a shift hop between two node nets. The worst hold slack after the false path's removal read +11.2 ps. The global-route database holds 87,801 instances (run K: 90,722, run J: 82,224) and 4,472 hold buffers (run K: 7,401, run J: 2,199), 2,545 of them driving a scan input (run K: 5,362). The long-wire and slew buffers of the tree step are run K's: 5,437 and 2,368 (run J: 3,301 and 1,395). In the pool's dense spot at 120-150 by 75-100 um the cells cover 78.6% of the area (run K: 78.9%, run J: 72.8%).
 
-Detailed routing nevertheless converged as slowly as run K's: 74,861 markers after round 0, 5,995 after round 3, 1,304 after round 7, 376 after round 12 and 291 after round 14 (run K: 76,593, 5,863, 1,497 and 774 after round 12; run J: 68,817, 2,858, 213 and 23 after round 13). From round 11 on a round took 6 to 12 minutes while using little more than one core, because the markers sit in one spot; after round 22 there were 135 markers (run J: 8 after round 25). At 12:30 UTC the route was in round 23 of its 30, about 5 hours 40 minutes after the run began, so the run had not reached sign-off when this record was last written.
+Detailed routing nevertheless converged as slowly as run K's: 74,861 markers after round 0, 5,995 after round 3, 1,304 after round 7, 376 after round 12 and 291 after round 14 (run K: 76,593, 5,863, 1,497 and 774 after round 12; run J: 68,817, 2,858, 213 and 23 after round 13). From round 11 on a round took 6 to 12 minutes while using little more than one core, because the markers sit in one spot; after round 22 there were 135 markers (run J: 8 after round 25). The route ended after its 30th round with 94 markers, about 6 hours 40 minutes after the run began. The ECO stage in the chain then read -80.3 ps of setup at the slow corner (81 endpoints) and took it to -28.1 ps (9 endpoints) with 146 threshold-voltage swaps; hold read +5.5 ps and 394 slew misses before and after. The finish stage followed, and sign-off was still running when this record was last written, so run L has no verdict here.
 
 The hold buffers saved were not in the markers' spot. In the pool's dense spot the global-route database holds 390 hold buffers (run K: 424, run J: 200), 236 of them drive the scan input at the end of a hop between two clock group buffers, 137 drive another hold buffer, 13 end a hop under one group buffer and 4 drive other pins. The second pass keeps its 20 ps margin on hops between groups, and in the pool, where the entries' clock gate clones interleave, most hops run between groups. Beside them the spot holds 348 long-wire and 209 slew buffers (run J: 193 and 144), most on the clock gates' enables (``ENA``) and the scan enables (``SE``). So the cells that crowd the spot are the tree step's long-wire and slew buffers, which runs K and L share and run J did not have, and the hold buffers on shift hops between groups.
 
