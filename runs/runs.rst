@@ -2,7 +2,7 @@
 Runs
 ======
 
-Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to L went on to the clock tree and routing, G, I and J through ``make signoff``; K was stopped in detailed routing, and L's sign-off was still running when this record was last written. Their timing is given at the last stage that they reached.
+Runs A to E were made with ``make place`` (or the stages up to it) from the commit named, at 8 threads, and timed at ``SS_aged`` after detailed placement with ideal clocks. Runs F to L went on to the clock tree and routing, G, I and J through ``make signoff``; K was stopped in detailed routing, and L was judged without a round cap on its route but with 94 markers left. Their timing is given at the last stage that they reached.
 
 .. list-table::
    :header-rows: 1
@@ -140,11 +140,11 @@ Runs A to E were made with ``make place`` (or the stages up to it) from the comm
      - 177.9 x 117.2
      - Run K
    * - L
-     - 221231d, sign-off running at the time of writing
-     - make signoff, through the finish stage
-     - -7.2 (``SS_aged``, extracted, ten-round route; not a sign-off)
+     - 221231d
+     - make signoff
+     - -7.2 (``SS_aged``, extracted)
      - -22.5
-     - +1.8 (FF, the same)
+     - +10.0 (FF)
      - 0
      - 94 router markers after 30 rounds
      - 11,877 at global route
@@ -352,7 +352,21 @@ Run L is one ``make signoff THREADS=14 NUM_CORES=14 SIGNOFF_ARGS=--record`` at c
 
 Up to the tree step the run repeated run K exactly: the same placement hash, and the same tree-step database (47 minutes). Global routing took 57 minutes (run K: 77) with no overflow. Its design repair and setup repair matched run K's (1,960 buffers; setup +8.0 ps estimated, short of the 25 ps margin on 109 endpoints). The first hold pass added 697 hold buffers; the second found 1,495 endpoints under 20 ps, added 1,469 hold buffers, and stopped at +11.7 ps (RSZ-0064) on a shift hop between two node nets. The worst hold slack after the false path's removal read +11.2 ps. The global-route database holds 87,801 instances (run K: 90,722, run J: 82,224) and 4,472 hold buffers (run K: 7,401, run J: 2,199), 2,545 of them driving a scan input (run K: 5,362). The long-wire and slew buffers of the tree step are run K's: 5,437 and 2,368 (run J: 3,301 and 1,395). In the pool's dense spot at 120-150 by 75-100 um the cells cover 78.6% of the area (run K: 78.9%, run J: 72.8%).
 
-Detailed routing nevertheless converged as slowly as run K's: 74,861 markers after round 0, 5,995 after round 3, 1,304 after round 7, 376 after round 12 and 291 after round 14 (run K: 76,593, 5,863, 1,497 and 774 after round 12; run J: 68,817, 2,858, 213 and 23 after round 13). From round 11 on a round took 6 to 12 minutes while using little more than one core, because the markers sit in one spot; after round 22 there were 135 markers (run J: 8 after round 25). The route ended after its 30th round with 94 markers, about 6 hours 40 minutes after the run began. The ECO stage in the chain then read -80.3 ps of setup at the slow corner (81 endpoints) and took it to -28.1 ps (9 endpoints) with 146 threshold-voltage swaps; hold read +5.5 ps and 394 slew misses before and after. The finish stage followed, and sign-off was still running when this record was last written, so run L has no verdict here.
+Detailed routing nevertheless converged as slowly as run K's: 74,861 markers after round 0, 5,995 after round 3, 1,304 after round 7, 376 after round 12 and 291 after round 14 (run K: 76,593, 5,863, 1,497 and 774 after round 12; run J: 68,817, 2,858, 213 and 23 after round 13). From round 11 on a round took 6 to 12 minutes while using little more than one core, because the markers sit in one spot; after round 22 there were 135 markers (run J: 8 after round 25). The route ended after its 30th round with 94 markers, about 6 hours 40 minutes after the run began. The ECO stage in the chain then read -80.3 ps of setup at the slow corner (81 endpoints) and took it to -28.1 ps (9 endpoints) with 146 threshold-voltage swaps; hold read +5.5 ps and 394 slew misses before and after. The finish stage followed. The run's flow took 6 hours 47 minutes to the sign-off, which began at 13:38 UTC; the sign-off took about 25 minutes.
+
+Sign-off's verdict on run L is ``SIGNOFF FAIL``, 22 passed; drc, lvs and parasitics failed, and routing, slack and electrical are open against run J's pending rows. ``runs/signoff.csv`` stays run J's, since run L is not the better record in routing, DRC and LVS. The own checks' lines were still being written when this record was last written.
+
+* Slack: setup -7.2 ps at ``SS_aged`` on 6 endpoints (TNS -22.5 ps), worst from register file bank 0's read data to bank 3's write data, whose macro timing is typical only; +48.6 ps at SS, +221.8 ps at TT, +314.5 ps at FF (run J: -25.0 ps on 53 endpoints). Hold met at every corner, +10.0 ps worst at FF (run J: -4.6 ps).
+* Electrical: slew over the limit on 366 pins at SS and ``SS_aged``, up to 0.191 ns; 158 at TT and 121 at FF (run J: 1,666 at SS). Capacitance and fanout met.
+* Routing: 435 of 86,014 signal nets open, around the router's 94 markers, and the sign-off's rule counts on M2 and M3 (corner spacing) in the thousands. DRC: 6 database wires missing from the GDS and M2.S.2, M2.S.6 and M3.S.6 markers. LVS: 9 shorts and 435 opens. The same 435 nets carry no or partial parasitics.
+* Clocks: sign-off's ``clocks`` check passed. IR drop 1.67% (11.7 mV), passed. Power 76.7 mW on the workload (register files 49.5 mW).
+
+So the two hold passes met hold on the routed design with 2,929 fewer hold buffers than run K, and the setup miss fell from run J's -25.0 ps on 53 endpoints to -7.2 ps on 6. Routing did not finish, and with it DRC, LVS and the parasitics failed.
+
+.. image:: route_layout_run_l.png
+   :width: 600
+
+The picture is ``flow/final_image.tcl``'s drawing of run L's final database, reduced to 1,200 pixels wide with ImageMagick ``convert``.
 
 The hold buffers saved were not in the markers' spot. In the pool's dense spot the global-route database holds 390 hold buffers (run K: 424, run J: 200), 236 of them drive the scan input at the end of a hop between two clock group buffers, 137 drive another hold buffer, 13 end a hop under one group buffer and 4 drive other pins. The second pass keeps its 20 ps margin on hops between groups, and in the pool, where the entries' clock gate clones interleave, most hops run between groups. Beside them the spot holds 348 long-wire and 209 slew buffers (run J: 193 and 144), most on the clock gates' enables (``ENA``) and the scan enables (``SE``). So the cells that crowd the spot are the tree step's long-wire and slew buffers, which runs K and L share and run J did not have, and the hold buffers on shift hops between groups.
 

@@ -4,7 +4,7 @@ Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster 
 
 ![Routed layout, run I](runs/layout_small.png)
 
-**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Run J then tried the fixes for run I's misses (a wider and better placed clock tree top, the scan enable repair, and repairs against 1.2 times the estimated wire capacitance). It took setup at SS_aged from -72.5 to -25.0 ps and the slew misses from 13,313 to 1,666 pins, but missed hold by 4.6 ps and left 8 router markers, so its verdict is `SIGNOFF FAIL` on routing, with slack and electrical open. Judged again with the pending list renewed from run J and its record, the same database gives `SIGNOFF OPEN` (26 passed; routing, slack and electrical open). Run J was stopped in detailed routing and finished at a later commit, so it is not one uninterrupted run. Each miss of run J stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open in the release. Run K, a `make signoff` at 0bcc6b1 in a clean checkout, tried the next fixes (four centre buffers over sixteen balanced nodes, repair margins, and a metal-free ECO stage in the chain). Its 20 ps hold margin after global routing added about 5,200 hold buffers, and detailed routing converged so slowly (600 markers after 13 rounds, 10 to 12 minutes a round) that the run was stopped in round 14; run J's figures therefore still stand ("Run K" in the run record). Routed again in five rounds only, outside the sign-off chain and with 192 nets unfinished, run K's database read a skew of 45.5 ps (run J: 74.8), setup -5.5 ps on one input path after the ECO's swaps, hold met, and 380 slew pins ("Run K, routed in five rounds"). Run L, a `make signoff` at 221231d, keeps run K's tree and repairs and splits the hold repair after global routing into two passes, so that shift hops under one clock group buffer get 12 ps of margin and every other endpoint 20 ps. It cut the hold buffers from 7,401 to 4,472, but detailed routing converged as slowly as run K's and ended its 30 rounds with 94 markers (run J: 8); its sign-off was still running when this was written ("Run L" in the run record). Routed again in ten rounds outside the chain, with 545 nets unfinished, its database read setup -7.2 ps at SS_aged on 6 endpoints after the ECO's swaps, hold met (+1.8 ps at FF), 353 slew pins, skew 47.9 ps and clock slew 73.7 ps ("Run L, routed in ten rounds").
+**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout. Its sign-off verdict is `SIGNOFF FAIL`: 26 checks pass, routing, DRC, LVS and IR drop among them, and slack and electrical fail. Run J then tried the fixes for run I's misses (a wider and better placed clock tree top, the scan enable repair, and repairs against 1.2 times the estimated wire capacitance). It took setup at SS_aged from -72.5 to -25.0 ps and the slew misses from 13,313 to 1,666 pins, but missed hold by 4.6 ps and left 8 router markers, so its verdict is `SIGNOFF FAIL` on routing, with slack and electrical open. Judged again with the pending list renewed from run J and its record, the same database gives `SIGNOFF OPEN` (26 passed; routing, slack and electrical open). Run J was stopped in detailed routing and finished at a later commit, so it is not one uninterrupted run. Each miss of run J stands in `signoff/pending` with its figure and cause, and the release note ("Clapboard-SCB release 1.0" under `doc/`) lists what is open in the release. Run K, a `make signoff` at 0bcc6b1 in a clean checkout, tried the next fixes (four centre buffers over sixteen balanced nodes, repair margins, and a metal-free ECO stage in the chain). Its 20 ps hold margin after global routing added about 5,200 hold buffers, and detailed routing converged so slowly (600 markers after 13 rounds, 10 to 12 minutes a round) that the run was stopped in round 14; run J's figures therefore still stand ("Run K" in the run record). Routed again in five rounds only, outside the sign-off chain and with 192 nets unfinished, run K's database read a skew of 45.5 ps (run J: 74.8), setup -5.5 ps on one input path after the ECO's swaps, hold met, and 380 slew pins ("Run K, routed in five rounds"). Run L, a `make signoff` at 221231d, keeps run K's tree and repairs and splits the hold repair after global routing into two passes, so that shift hops under one clock group buffer get 12 ps of margin and every other endpoint 20 ps. It cut the hold buffers from 7,401 to 4,472, but detailed routing converged as slowly as run K's and ended its 30 rounds with 94 markers (run J: 8). Its verdict is `SIGNOFF FAIL`, 22 passed: drc, lvs and parasitics fail on 435 unfinished nets, and routing, slack and electrical are open. On the routed design it met hold (+10.0 ps at FF) and took setup to -7.2 ps at SS_aged on 6 endpoints and the slew misses to 366 pins ("Run L" in the run record). Routed again in ten rounds outside the chain, with 545 nets unfinished, its database read setup -7.2 ps at SS_aged on 6 endpoints after the ECO's swaps, hold met (+1.8 ps at FF), 353 slew pins, skew 47.9 ps and clock slew 73.7 ps ("Run L, routed in ten rounds").
 
 ## Targets
 
