@@ -354,7 +354,7 @@ Up to the tree step the run repeated run K exactly: the same placement hash, and
 
 Detailed routing nevertheless converged as slowly as run K's: 74,861 markers after round 0, 5,995 after round 3, 1,304 after round 7, 376 after round 12 and 291 after round 14 (run K: 76,593, 5,863, 1,497 and 774 after round 12; run J: 68,817, 2,858, 213 and 23 after round 13). From round 11 on a round took 6 to 12 minutes while using little more than one core, because the markers sit in one spot; after round 22 there were 135 markers (run J: 8 after round 25). The route ended after its 30th round with 94 markers, about 6 hours 40 minutes after the run began. The ECO stage in the chain then read -80.3 ps of setup at the slow corner (81 endpoints) and took it to -28.1 ps (9 endpoints) with 146 threshold-voltage swaps; hold read +5.5 ps and 394 slew misses before and after. The finish stage followed. The run's flow took 6 hours 47 minutes to the sign-off, which began at 13:38 UTC; the sign-off took about 25 minutes.
 
-Sign-off's verdict on run L is ``SIGNOFF FAIL``, 22 passed; drc, lvs and parasitics failed, and routing, slack and electrical are open against run J's pending rows. ``runs/signoff.csv`` stays run J's, since run L is not the better record in routing, DRC and LVS. The own checks' lines were still being written when this record was last written.
+Sign-off's verdict on run L is ``SIGNOFF FAIL``, 22 passed; drc, lvs and parasitics failed, and routing, slack and electrical are open against run J's pending rows. ``runs/signoff.csv`` stays run J's, since run L is not the better record in routing, DRC and LVS. The own checks: clock slew 73.7 ps at ``clock_node_0/A`` at SS and ``SS_aged`` (70.8 ps at TT), over 60 ps; insertion delay 280.6 ps and skew 47.8 ps, met; clock layers fail on 90 of 103 nets; SLVT share 7.73%, utilization, the four-state check and the scan shift of 16 of 16 chains pass.
 
 * Slack: setup -7.2 ps at ``SS_aged`` on 6 endpoints (TNS -22.5 ps), worst from register file bank 0's read data to bank 3's write data, whose macro timing is typical only; +48.6 ps at SS, +221.8 ps at TT, +314.5 ps at FF (run J: -25.0 ps on 53 endpoints). Hold met at every corner, +10.0 ps worst at FF (run J: -4.6 ps).
 * Electrical: slew over the limit on 366 pins at SS and ``SS_aged``, up to 0.191 ns; 158 at TT and 121 at FF (run J: 1,666 at SS). Capacitance and fanout met.
