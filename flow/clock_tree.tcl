@@ -32,23 +32,7 @@ set node_cell [master $::env(CTS_NODE_CELL)]
 set leaf_cell [master $::env(CTS_LEAF_CELL)]
 set macro_leaf_cell [master $::env(CTS_MACRO_LEAF_CELL)]
 
-proc iterm_centre {iterm} {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    set box [[$iterm getInst] getBBox]
-  } else {
-    set box [$iterm getBBox]
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc place_centred {inst x y} {
-  set core [[ord::get_db_block] getCoreArea]
-  set master [$inst getMaster]
-  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-}
+source [file join [file dirname [info script]] placed_tree.tcl]
 
 # a buffer centred at x y (dbu) driving a new net of its name; its input is
 # connected to in_net, or left for the level above when in_net is NULL
@@ -63,32 +47,6 @@ proc clock_buffer {master name x y in_net} {
   place_centred $inst $x $y
   incr ::clock_cells
   return $inst
-}
-
-# splits items {x y iterm} into clusters of at most limit items, whose
-# bounding box has a half perimeter of at most span (dbu), in proportion
-proc clusters {items limit span} {
-  set count [llength $items]
-  set xs [lmap item $items { lindex $item 0 }]
-  set ys [lmap item $items { lindex $item 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= $limit && ($count == 1 || $width + $height <= $span)} { return [list $items] }
-  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set cut [expr {max(1, ($count * ($parts / 2)) / $parts)}]
-  return [concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
-                 [clusters [lrange $sorted $cut end] $limit $span]]
-}
-
-proc centroid {items} {
-  set sx 0
-  set sy 0
-  foreach item $items {
-    set sx [expr {$sx + [lindex $item 0]}]
-    set sy [expr {$sy + [lindex $item 1]}]
-  }
-  return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]]
 }
 
 # one buffer for each cluster of loads, at its middle; returns the buffers'

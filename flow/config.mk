@@ -62,6 +62,12 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 10
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+# scan enable tree, rebuilt by location after global placement
+# (scan_enable_tree.tcl): loads per buffer, and um of half perimeter that a
+# leaf buffer's loads may span
+export SCAN_ENABLE_LEAF_LOADS = 20
+export SCAN_ENABLE_LEAF_SPAN  = 30
+export SCAN_ENABLE_BUFFER     = BUFx4_ASAP7_75t_L
 
 # clock tree, routing and the final database: in files of their own, so that
 # a change there leaves the placement standing
