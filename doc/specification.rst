@@ -413,6 +413,8 @@ Scan
 
 Every flop is replaced by its ``SDFHx*`` scan twin after the floorplan, with ``SI`` tied to its own ``D`` until the chains exist. After global placement the flops are split into four strips of equal count by x, and each strip into four groups by y. Each group is one chain, in bands of eight rows that run west to east and back. The last flop of each chain belongs to a register that reset clears (a valid bit, flag, pointer or credit) and is the one nearest to the chain's last stage, taken from another chain in exchange for a flop if need be, so that ``scan_out`` is known in functional mode after reset. The reset register and the ``req_ready`` register sample ``rst_n`` itself and never end a chain, because the first stage of a synchronizer may feed only its next stage. The sixteen chains hold 534 or 535 flops each, from ``scan_in[k]`` to ``scan_out[k]``, which a buffer drives. The chains invert, since the scan flop has only QN. The flow writes the chain lengths beside the placed database for the scan shift check.
 
+``scan_en`` reaches the flops' and the clock gates' ``SE`` pins through a buffer tree. Before placement the tree groups its loads by name, 20 to a buffer, so that the placer never sees one net of about 8,600 pins. After global placement it is rebuilt by location: leaf buffers (``BUFx4``) drive at most 20 pins within 30 um (half perimeter), and the levels above drive at most 20 buffers each, split by location. It is rebuilt the same way once the clock gates are cloned, since each clone keeps its gate's ``SE``. A pool entry's flops lie over most of the north-east quadrant, so a group by name spanned the pool: in run M the tree held 1,746 buffers after the tree step, 1,291 of them added by the repairs, and 54 of the repair buffers in the pool's densest spot hung under it. Rebuilt by location on that database, the tree has 495 buffers before repair.
+
 Shift runs at 100 MHz on ``scan_clk``. Capture runs at speed on ``core_clk`` with ``scan_en`` low. In the flow ``scan_en`` is left free after the clock tree, so that hold repair covers the shift paths too.
 
 Kit additions
