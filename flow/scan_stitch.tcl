@@ -219,9 +219,6 @@ foreach {file text} [list scan_chains.txt $lines scan_order.txt $order] {
   close $channel
 }
 
-source [file join [file dirname [info script]] scan_enable_tree.tcl]
-scan_enable_rebuild $block $db
-
 # the scan enable tree was kept whole through global placement and may be
 # sized and buffered from here on. The scan buffers, the tree and the buffers
 # that timing-driven placement added take their supplies here.
@@ -230,4 +227,6 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     $object setDoNotTouch 0
   }
 }
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+scan_enable_rebuild $block $db
 global_connect
