@@ -220,8 +220,9 @@ foreach {file text} [list scan_chains.txt $lines scan_order.txt $order] {
 }
 
 # the scan enable tree was kept whole through global placement and may be
-# sized and buffered from here on. The scan buffers, the tree and the buffers
-# that timing-driven placement added take their supplies here.
+# sized and buffered from here on. It is rebuilt by location
+# (scan_enable_tree.tcl), and the scan buffers, the tree and the buffers that
+# timing-driven placement added take their supplies here.
 foreach object [concat [$block getInsts] [$block getNets]] {
   if {[string match scan_enable_* [$object getName]] || [$object getName] eq "scan_en"} {
     $object setDoNotTouch 0
