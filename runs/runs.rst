@@ -468,6 +468,20 @@ This change (committed after run M began) is not in run M. Its global-route data
 
 A second experiment on the same tree-step database added capacity adjustments by layer to the global route (M2 0.40, M3 0.35, M4 0.25, M5 to M7 0.15, against the platform's 0.25 on every layer), meant to leave M2 and M3 to pin access in the pool. It was stopped during the global route's setup repair once run M's detailed route had converged without it; at that point its repair read -47.7 ps at iteration 2,550 against -9.0 ps at iteration 2,450 without the adjustments. It is not in the flow.
 
+Scan enable tree by location
+----------------------------
+
+The pool's densest spot (125-140 by 85-95 um) was covered 60.7% by cells in run M's detailed placement and 84.9% after its tree step, which put 91 long-wire and 48 slew buffers there and sized many buffers up. Traced back from each of the tree step's long-wire and slew buffers in that spot to the first driver that no repair made (``/work`` analysis on run M's ``4_1_cts.odb``), 54 of them hang under the scan enable tree's leaf buffers. That tree was built before placement in groups of 20 flops by name (``flow/scan_swap.tcl``), and a pool entry's flops lie over most of the north-east quadrant, so a group by name spanned the pool and its buffer sat in the middle of it. Each clock gate clone also takes its gate's scan enable, so after the cloning about 800 clones hung on the 48 leaf nets of their gates. In run M's tree-step database the tree between ``scan_en`` and the 8,557 flops and 808 gates held 1,746 buffers, 1,291 of them added by the repairs.
+
+Since 63bdc10 the tree is rebuilt by location (``flow/scan_enable_tree.tcl``): after global placement, from ``flow/scan_stitch.tcl``, and again after the clock gates are cloned, from ``flow/cts_pre.tcl``. Leaf buffers (``BUFx4``) drive at most 20 scan enable pins within 30 um (half perimeter), the levels above at most 20 buffers each, split by location. On run M's tree-step database, the rebuild alone gives 495 buffers in three levels.
+
+Judged in a clone of 8d36be6 with the quarter clock top of d133b74 applied ("Clock top with a centre buffer per quarter"), from run M's floorplan, at 4 threads and with its own build folder:
+
+* Placement: the spot's cover is 59.8% (run M: 60.7%), and the placed utilization the same 57.9%.
+* Tree step (80 minutes): the tree was rebuilt with 495 buffers for 8,557 flops and 821 clock gates. The design repair found 3,242 slew violations (run M: 3,346), 39 long wires (79) and no fanout violation (49), and inserted 3,580 buffers (4,505). Setup repair reached +5.1 ps (run M: +5.0) and hold repair inserted 749 hold buffers (run M: 928).
+* The spot's cover after the tree step is 73.6% (run M: 84.9%), with 50 long-wire and 29 slew buffers (91 and 48). In the wider window 120-150 by 75-100 um it is 67.2% (73.3%), with 197 long-wire and 128 slew buffers (321 and 180).
+* The global route was running when this was written.
+
 Clapboard-SCB ECO stage
 =======================
 
