@@ -464,16 +464,16 @@ Judged on run L's placement in a clone with its own build folder, at 4 threads, 
 * Tree step: setup repair reached +5.0 ps as before; hold repair inserted 731 hold buffers (before: 928).
 * Global route: no overflow; setup +5.6 ps estimated, short of the 25 ps margin on 151 endpoints (before: +4.5 ps, 165); hold passes of 599 and 362 buffers (before: 540 and 269); the flow's closing setup figure (FLW-0009) -27.6 ps (before: -41.4 ps).
 
-This change (committed after run M began) is not in run M. Its global-route database was then routed at 4 threads in the same clone. That route was still running when this record was written, and it converges more slowly than run M's: markers after rounds 0 to 17 were 73,616, 30,894, 29,975, 4,724, 1,789, 1,087, 858, 685, 528, 465, 310, 215, 200, 172, 160, 151, 142 and 142 (run M: 21 from round 15 on, 0 after round 21). 145 of the 151 markers after round 15 lie at 125-140 by 85-95 um in the pool, where the cells cover 87% of the global-route database's area in both runs (128-138 by 84-96 um: 87.4% here, 87.3% in run M's flow; about 210 placement-repair buffers, 90 long-wire and 40 slew buffers among some 700 cells). So the tree top moved no cells into that spot; the router's success there is fragile, and a full run with this top risks markers in it. Lowering the cell density of that spot at placement is the cause-level fix; it was not tried.
+This change (committed after run M began) is not in run M. Its global-route database was then routed at 4 threads in the same clone. That route was still running when this record was written, and it converges more slowly than run M's: markers after rounds 0 to 17 were 73,616, 30,894, 29,975, 4,724, 1,789, 1,087, 858, 685, 528, 465, 310, 215, 200, 172, 160, 151, 142 and 142 (run M: 21 from round 15 on, 0 after round 21). 145 of the 151 markers after round 15 lie at 125-140 by 85-95 um in the pool, where the cells cover 87% of the global-route database's area in both runs (128-138 by 84-96 um: 87.4% here, 87.3% in run M's flow; about 210 placement-repair buffers, 90 long-wire and 40 slew buffers among some 700 cells). So the tree top moved no cells into that spot; the router's success there is fragile, and a full run with this top risks markers in it. Lowering the cell density of that spot at placement is the cause-level fix; it was not tried. The route was stopped after round 18 (135 markers), and at 5638bc5 the flow went back to run M's top for run N, until that spot is relieved ("Scan enable tree by location").
 
 A second experiment on the same tree-step database added capacity adjustments by layer to the global route (M2 0.40, M3 0.35, M4 0.25, M5 to M7 0.15, against the platform's 0.25 on every layer), meant to leave M2 and M3 to pin access in the pool. It was stopped during the global route's setup repair once run M's detailed route had converged without it; at that point its repair read -47.7 ps at iteration 2,550 against -9.0 ps at iteration 2,450 without the adjustments. It is not in the flow.
 
 Scan enable tree by location
 ----------------------------
 
-The pool's densest spot (125-140 by 85-95 um) was covered 60.7% by cells in run M's detailed placement and 84.9% after its tree step, which put 91 long-wire and 48 slew buffers there and sized many buffers up. Traced back from each of the tree step's long-wire and slew buffers in that spot to the first driver that no repair made (``/work`` analysis on run M's ``4_1_cts.odb``), 54 of them hang under the scan enable tree's leaf buffers. That tree was built before placement in groups of 20 flops by name (``flow/scan_swap.tcl``), and a pool entry's flops lie over most of the north-east quadrant, so a group by name spanned the pool and its buffer sat in the middle of it. Each clock gate clone also takes its gate's scan enable, so after the cloning about 800 clones hung on the 48 leaf nets of their gates. In run M's tree-step database the tree between ``scan_en`` and the 8,557 flops and 808 gates held 1,746 buffers, 1,291 of them added by the repairs.
+The pool's densest spot (125-140 by 85-95 um) was covered 60.7% by cells in run M's detailed placement and 84.9% after its tree step, which put 91 long-wire and 48 slew buffers there and sized many buffers up. Traced back from each of the tree step's long-wire and slew buffers in that spot to the first driver that no repair made (read on run M's ``4_1_cts.odb``), 54 of them hang under the scan enable tree's leaf buffers. That tree was built before placement in groups of 20 flops by name (``flow/scan_swap.tcl``), and a pool entry's flops lie over most of the north-east quadrant, so a group by name spanned the pool and its buffer sat in the middle of it. Each clock gate clone also takes its gate's scan enable, so after the cloning about 800 clones hung on the 48 leaf nets of their gates. In run M's tree-step database the tree between ``scan_en`` and the 8,557 flops and 808 gates held 1,746 buffers, 1,291 of them added by the repairs.
 
-Since 63bdc10 the tree is rebuilt by location (``flow/scan_enable_tree.tcl``): after global placement, from ``flow/scan_stitch.tcl``, and again after the clock gates are cloned, from ``flow/cts_pre.tcl``. Leaf buffers (``BUFx4``) drive at most 20 scan enable pins within 30 um (half perimeter), the levels above at most 20 buffers each, split by location. On run M's tree-step database, the rebuild alone gives 495 buffers in three levels.
+Since 63bdc10 (with its order in ``flow/scan_stitch.tcl`` corrected in 8d36be6) the tree is rebuilt by location (``flow/scan_enable_tree.tcl``): after global placement, from ``flow/scan_stitch.tcl``, and again after the clock gates are cloned, from ``flow/cts_pre.tcl``. Leaf buffers (``BUFx4``) drive at most 20 scan enable pins within 30 um (half perimeter), the levels above at most 20 buffers each, split by location. On run M's tree-step database, the rebuild alone gives 495 buffers in three levels.
 
 Judged in a clone of 8d36be6 with the quarter clock top of d133b74 applied ("Clock top with a centre buffer per quarter"), from run M's floorplan, at 4 threads and with its own build folder:
 
