@@ -480,7 +480,9 @@ Judged in a clone of 8d36be6 with the quarter clock top of d133b74 applied ("Clo
 * Placement: the spot's cover is 59.8% (run M: 60.7%), and the placed utilization the same 57.9%.
 * Tree step (80 minutes): the tree was rebuilt with 495 buffers for 8,557 flops and 821 clock gates. The design repair found 3,242 slew violations (run M: 3,346), 39 long wires (79) and no fanout violation (49), and inserted 3,580 buffers (4,505). Setup repair reached +5.1 ps (run M: +5.0) and hold repair inserted 749 hold buffers (run M: 928).
 * The spot's cover after the tree step is 73.6% (run M: 84.9%), with 50 long-wire and 29 slew buffers (91 and 48). In the wider window 120-150 by 75-100 um it is 67.2% (73.3%), with 197 long-wire and 128 slew buffers (321 and 180).
-* The global route was running when this was written.
+* Global route (78 minutes): no overflow, 1,044 mm of wire at 48.1% of the resources (run M: 1,122 mm at 51.9%). Setup repair reached +8.0 ps estimated, short of its 25 ps margin on 97 endpoints (run M: +4.5 ps on 165). The hold passes added 531 and 340 hold buffers (run M: 540 and none, stopped at +13.8 ps). The flow's closing setup figure after global routing (FLW-0009) read +3.4 ps (run M: -41.4, the quarter top alone on run L's placement: -27.6).
+* The global-route database holds 84,086 instances (run M: 85,318). The spot's cover is 77.7% (run M: 87.6%), and 69.5% in the wider window (75.5%).
+* Its detailed route at 4 threads was running when this was written.
 
 Clapboard-SCB ECO stage
 =======================
