@@ -1,15 +1,15 @@
 name,figure,value
 clapboard,bench_dispatch_latency_max,4
 clapboard,bench_lookups_per_clock,4
-clapboard,cell_area_um2,11215
+clapboard,cell_area_um2,11629.5
 clapboard,core_area_um2,20849.8
 clapboard,die_area_um2,22143.4
 clapboard,excepted_endpoints,0
 clapboard,exceptions,1
-clapboard,hold_slack_ns,-0.004586
+clapboard,hold_slack_ns,0.005667
 clapboard,period_ns,1.111
-clapboard,power_mw,75.6921
-clapboard,setup_slack_ns,-0.02503
+clapboard,power_mw,76.6458
+clapboard,setup_slack_ns,-0.030219
 clapboard,synth_cells,65978
 clapboard,timed_endpoints,56970
-clapboard,wire_length_um,945416
+clapboard,wire_length_um,964765
