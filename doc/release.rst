@@ -1,13 +1,13 @@
 =============================
-Clapboard-SCB release 1.0
+Clapboard-SCB release 1.1
 =============================
 
-Release 1.0 of Clapboard-SCB is the block as run I built it: one uninterrupted ``make signoff`` followed by ``make views`` and ``make views-test``, at commit f5f4baf, in a clean checkout with an empty build folder. The block is not signed off. Sign-off's verdict on run I is ``SIGNOFF FAIL``, with 26 checks passed and slack and electrical failed, so ``signoff run --release`` was not run.
+Release 1.1 of Clapboard-SCB is the block as run N built it: one uninterrupted ``make signoff`` followed by ``make views`` and ``make views-test``, at commit 5638bc5, in a clean checkout with an empty build folder and an empty home folder. The block is not signed off. Sign-off's verdict on run N is ``SIGNOFF OPEN``, with 26 checks passed and slack and electrical open, each a miss on its row of ``signoff/pending``, so ``signoff run --release`` was not run. Release 1.0 was run I, at f5f4baf, whose verdict was ``SIGNOFF FAIL``.
 
 Views
 =====
 
-``make views`` wrote every view from run I's final database and sign-off's extracted parasitics in 462 s, and ``make views-test`` read each one back: 15 passed and none failed. The whole run, views included, took 10,721 s. The views are not committed, and ``make signoff views`` at f5f4baf rebuilds them.
+``make views`` wrote every view from run N's final database and sign-off's extracted parasitics in 557 s, and ``make views-test`` read each one back: 15 passed and none failed. The whole run, views included, took 17,486 s. The views are not committed, and ``make signoff views`` at 5638bc5 rebuilds them. The flow at later commits differs (see the README), so it rebuilds a different block.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +34,10 @@ Open items
 
 Each item is listed in ``signoff/pending`` with its figure and cause.
 
-* Setup misses by 72.5 ps at SS_aged (265 endpoints) and by 1.6 ps at SS (one endpoint), on paths from the pool entries into ``dsp_data``. The clock tree's node nets are unequal, and the launching flops sit under the slowest node.
-* 13,313 pins are over the 100 ps slew limit, up to 0.92 ns, on the scan enable nets that also reach the clock gate clones. No repair saw those nets, because ``scan_en`` stayed held at 0 in the flow's timing after placement.
-* The own clock slew check reads 106.8 ps at the input of the node farthest from the centre buffer, against 60 ps.
-* The own clock-layer check finds wire below M6 on 79 of the 88 clock nets above the leaves, 543.8 um in all.
-* The ECO stage has no routed result and is not part of ``make signoff``.
+* Setup misses by 30.2 ps at SS_aged in ``func`` and ``capture``, on 26 endpoints (448.6 ps in all). Every failing path starts at register file bank 0's ``rdata_out[35]`` and ends at bank 2's or bank 3's write data or a bypass record flop. Bank 0's read clock hangs under the clock tree's farthest node. SS, TT and FF are met (+39.9, +214.6 and +303.6 ps).
+* 285 pins are over the 100 ps slew limit at SS, up to 0.196 ns, on nets driven mostly by placement-repair buffers whose routes in the wait pool run about twice their pins' span. Capacitance and fanout are met.
+* The own clock slew check reads 68.2 ps at the input of the node farthest from the centre buffers, against 60 ps.
+* The own clock-layer check finds wire off M6 and M7 away from pin access on 92 of the 103 clock nets above the leaves.
+* The ECO stage repairs setup by threshold-voltage swaps alone. Hold and slew repair after routing need an incremental route, which ran out of memory in every test.
 
-Everything else that the sign-off and the own checks judge passed in run I, including routing, DRC, LVS, static IR drop (1.52%), hold, insertion delay and skew, the scan chains and the four-state check.
+Everything else that the sign-off and the own checks judge passed in run N, including routing (no router marker), DRC, LVS, parasitics, static IR drop (1.71%), hold (+5.7 ps at FF), insertion delay (283.7 ps) and skew (49.7 ps), the scan chains and the four-state check.

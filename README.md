@@ -2,15 +2,15 @@
 
 Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster of an automotive cockpit GPU. It takes 4x4 pixel blocks from the rasterizer on four request lanes, gives each an in-order tag, looks up the youngest pending writer of the same block in a banked scoreboard, and either dispatches the block to the warp scheduler or parks it in a wait pool until that writer retires. Completions from the shader array retire tags, and blocks are released in tag order to the tile buffer. The block is closed flat on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with 5% OCV and a 7% aging derate on setup, with eight `fakeregfile_64x64` macros.
 
-![Routed layout, run I](runs/layout_small.png)
+![Routed layout, run N (release 1.1)](runs/route_layout_run_n.png)
 
-**Status: not signed off.** Release 1.0 is made from run I, one uninterrupted `make signoff` and `make views` at commit f5f4baf in a clean checkout; its sign-off verdict is `SIGNOFF FAIL` (26 passed; slack and electrical failed). The best single run since is **run N**, one `make signoff` at 5638bc5 in a clean checkout with an empty build folder and an empty home folder: its verdict is **`SIGNOFF OPEN`**, 26 passed, with slack and electrical open on their `signoff/pending` rows, and routing, DRC, LVS, parasitics, IR drop, clocks and every other check passed ("Run N" in the run record). Its router finished with no marker after 22 rounds, and its ECO stage, corrected after run M had lost the wires of the nets on the cells it swapped (b5f65bf), kept every wire. What is open: setup at SS_aged (-30.2 ps on 26 endpoints), the slew limit on 285 pins, and two own checks, clock slew (68.2 ps against 60) and clock layers. After run N the flow changed at its cause in the pool's densest spot: the scan enable tree is rebuilt by location after global placement and after the clock gates are cloned (63bdc10). Judged up to global routing with the clock top that puts each centre buffer in its own quarter, it took that spot from 87.6% to 77.7% cell cover and the closing setup estimate after global routing from -41.4 to +3.4 ps ("Scan enable tree by location"). No full run has used it yet.
+**Status: not signed off.** Release 1.1 is made from **run N**, one `make signoff` at 5638bc5 in a clean checkout with an empty build folder and an empty home folder: its verdict is **`SIGNOFF OPEN`**, 26 passed, with slack and electrical open on their `signoff/pending` rows, and routing, DRC, LVS, parasitics, IR drop, clocks and every other check passed ("Run N" in the run record). Release 1.0 was run I (f5f4baf, `SIGNOFF FAIL`). Run N's router finished with no marker after 22 rounds, and its ECO stage, corrected after run M had lost the wires of the nets on the cells it swapped (b5f65bf), kept every wire. What is open: setup at SS_aged (-30.2 ps on 26 endpoints), the slew limit on 285 pins, and two own checks, clock slew (68.2 ps against 60) and clock layers. After run N the flow changed at its cause in the pool's densest spot: the scan enable tree is rebuilt by location after global placement and after the clock gates are cloned (63bdc10). Judged up to global routing with the clock top that puts each centre buffer in its own quarter, it took that spot from 87.6% to 77.7% cell cover and the closing setup estimate after global routing from -41.4 to +3.4 ps ("Scan enable tree by location"). No full run has used it yet.
 
 ## Targets
 
 Figures are from run I (the run record "Run I: closing run" under `runs/`), at commit f5f4baf, from run J ("Run J: sign-off excerpts"), at a0358e2 up to global routing and 7512f81 after it, and from run N ("Run N"), one `make signoff` at 5638bc5. Bold figures miss.
 
-| Target | Limit | Run I (release 1.0) | Run J | Run N | Check |
+| Target | Limit | Run I (release 1.0) | Run J | Run N (release 1.1) | Check |
 |---|---|---|---|---|---|
 | Lookups per clock, conflict-free workload | at least 3.99 | 4.000 | 4.000 | 4.000 | bench `test=workload` |
 | Request register to `dsp_valid`, hazard-free | at most 6 edges | 4 | 4 | 4 | bench |
