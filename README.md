@@ -35,7 +35,7 @@ Figures are from run I (the run record "Run I: closing run" under `runs/`), at c
 
 ## Closed and open
 
-Closed in run N, at 5638bc5: routing, DRC, LVS, parasitics and IR drop, hold, the die area, insertion delay and skew, the scan chains, the four-state check and every other check in the table that is not in bold in run N's column (run I had closed the same apart from the parasitics check). The RTL changed once after the freeze (b58afc3): each pool entry's clock gate now opens on a registered pick, because run G's timing report showed stage D's late decision reaching about 18 clones of each gate. The change is in the design review's table of changes after the freeze. The outline is fixed as `FIXED_CORE_SIZE` in `flow/config.mk`: core 177.930 x 117.180 um, die 182.250 x 121.500 um.
+Closed in run N, at 5638bc5: routing, DRC, LVS, parasitics and IR drop, hold, the die area, insertion delay and skew, the scan chains, the four-state check and every other check in the table that is not in bold in run N's column. Run I had closed routing, DRC, LVS, IR drop and hold too. The RTL changed once after the freeze (b58afc3): each pool entry's clock gate now opens on a registered pick, because run G's timing report showed stage D's late decision reaching about 18 clones of each gate. The change is in the design review's table of changes after the freeze. The outline is fixed as `FIXED_CORE_SIZE` in `flow/config.mk`: core 177.930 x 117.180 um, die 182.250 x 121.500 um.
 
 Open, each with its figure from run N and its cause in `signoff/pending`:
 
