@@ -335,13 +335,13 @@ Clocking
 
 There is one clock, ``clk``, with its pin at the south-west corner. It is timed as ``core_clk`` (1.111 ns) in the functional and capture modes and as ``scan_clk`` (10 ns) in the shift mode. There are no asynchronous crossings.
 
-The tree is built by the project's own script on the placed design. A root buffer beside the pin drives a trunk, with one repeater, to four centre buffers, which stand together in the middle of the nodes' span. Each centre buffer drives four node buffers, and each node serves one sixteenth of the group buffers, made by halving them four times in equal counts, because the wait pool crowds the north-east; the four nodes of a centre are one quarter of that halving. Each node stands at the centroid of its groups and drives four or five of them, and each group drives up to 16 leaves. A leaf buffer drives at most 20 sinks within 16 um (half perimeter), and each macro clock pin, at 25 fF, has a leaf of its own, so the macros' clock pins are on the register tree.
+The tree is built by the project's own script on the placed design. A root buffer beside the pin drives a trunk of two repeaters; the second stands at the centre point, the middle of the nodes' span, and drives four centre buffers, each in the middle of its own four nodes' span. Each centre buffer drives its four node buffers, and each node serves one sixteenth of the group buffers, made by halving them four times in equal counts, because the wait pool crowds the north-east; the four nodes of a centre are one quarter of that halving. Each node stands at the centroid of its groups and drives four or five of them, and each group drives up to 16 leaves. A leaf buffer drives at most 20 sinks within 16 um (half perimeter), and each macro clock pin, at 25 fF, has a leaf of its own, so the macros' clock pins are on the register tree.
 
 The nodes are then balanced. Their shares differ in area and in distance from the centre, so they reach their groups at different times: in run J, with one centre buffer and eight nodes, the extracted arrivals at the group inputs spread over 40 ps at SS, and the worst setup path launched under a late node and was captured under the earliest. After the tree, each node's latest arrival at its groups is estimated, and each early node is given three quarters of its lag behind the latest node as delay: up to three pad buffers in series ahead of it (``BUFx2``, LVT or SLVT, about 20 ps each), then the slowest smaller node cell (``BUFx8`` to ``BUFx16f``, SLVT) that stays within the target and keeps the slew at its groups under 45 ps. Three quarters, because the estimate differed from the extraction by 6 to 27 ps node by node in run J, though its total spread (43 ps) was close.
 
 The flops of one pool entry lie over most of the north-east quadrant, because the placer keeps each payload bit of every entry near its rank bus and its output select. Each entry's clock gate is therefore cloned once for each cluster of at most 12 of its flops within 30 um, and each clone drives its cluster in place of a leaf buffer, so the 48 gates become about 830 clones. The gate's enable is a registered pick (see Wait pool), which reaches every clone of its gate as a signal, buffered by the design repair after the tree. Each clone is sized up from ``ICGx1`` until its output slew, estimated on M3 where leaf nets run, is under 45 ps at SS before routing.
 
-Every flop thus has six cells above it: the root, the repeater, a centre, a node, a group and a leaf or clone, and the early nodes' pads. The ladder that the plan budgets has six cells including the port's driver, and each added level costs about 40 ps at SS with aging, so the cells above the leaves are SLVT. At SS with aging, estimated after the tree on run G's placement, the levels took about 40, 43, 50, 45 to 80, 40 to 50 and 30 to 40 ps, which put the latest clock pin at about 320 ps against the 350 ps limit. The pads go only on the early nodes, so they leave the latest pin where it was. A top with a second repeater at the centre point and each centre buffer in the middle of its own quarter's nodes was tried after run L: the placement estimate on run L's placement put the worst slew on the tree at 49.6 ps against 70.5 ps for this top, but its detailed route converged slowly in the pool (see the run records, "Clock top with a centre buffer per quarter"), so it is not in the flow until the pool's densest spot is relieved at placement.
+Every flop thus has seven cells above it: the root, two repeaters, a centre, a node, a group and a leaf or clone, and the early nodes' pads. The second repeater came after run L, whose four centre buffers stood together at the centre point: the west quarter's far node, 105 um from them, saw 73.7 ps of slew at SS against the 60 ps limit (68.2 ps in run N), and the worst setup path launched under that node. With each centre buffer in its own quarter, the placement estimate on run L's placement put the worst slew on the tree at 49.6 ps (70.5 ps with the old top, by the same estimate), and the nodes' arrivals before balancing within 19 ps of each other (30 ps with the old top), for about 20 ps more insertion delay. The ladder that the plan budgets has six cells including the port's driver, and each added level costs about 40 ps at SS with aging, so the cells above the leaves are SLVT. At SS with aging, estimated after the tree on run G's placement, the levels took about 40, 43, 50, 45 to 80, 40 to 50 and 30 to 40 ps, which put the latest clock pin at about 320 ps against the 350 ps limit. The pads go only on the early nodes, so they leave the latest pin where it was. Runs M and N (release 1.1) were built with the old top, one repeater and the centre buffers together at the centre point. The new top's route converged slowly in the wait pool's densest spot until the scan enable tree was rebuilt by location (see Scan).
 
 Every clock net above the leaves runs on M6 and M7, apart from vias to pins, and leaf nets run on lower layers. The root, trunk, centre and node nets have a non-default rule of 160 nm width and 72 nm spacing on M6 and M7. That width is the first wide entry of the layers' width table, and an odd multiple of the minimum, as the deck's width rule (M6.W.3) requires, and the spacing is the table's spacing for wide wires. At minimum width the one centre net of runs G and I (287 um to eight nodes) gave 107 ps of slew at the far node and 23 ps between the nodes' inputs in run I; at 160 nm it still gave 87.7 ps at SS in run J, at 61 fF, which is why run K splits it among four centre buffers. The pads' short nets carry no rule. The group nets are routed at default width and spacing, because with a rule on all nets above the leaves the global router gave it up one net per round of congestion iterations and did not finish.
 

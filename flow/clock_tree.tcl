@@ -1,13 +1,14 @@
 # the clock tree, built by this script on the placed design.
 #
-#   clk pin -> root buffer beside it -> trunk repeater -> centre buffers
-#   -> nodes -> group buffers -> leaf buffers -> free sinks
-#                                                -> clock gates  -> gated flops
+#   clk pin -> root buffer beside it -> trunk repeaters, the last one at
+#   the centre point -> centre buffers -> nodes -> group buffers
+#   -> leaf buffers -> free sinks
+#                   -> clock gates  -> gated flops
 #
 # Free sinks are the flops' and the macros' clock pins on the port's net. A
 # pool entry's flops lie over most of the north-east quadrant, so its clock
 # gate is cloned for each cluster of them, and each clone drives its cluster
-# as a leaf buffer would. Every sink thus sits behind the same six cells,
+# as a leaf buffer would. Every sink thus sits behind the same cells,
 # and behind the pads that cts_post.tcl puts in front of the early nodes.
 # Leaves and groups are made by splitting their loads along the longer side
 # of the loads' bounding box, in proportion, until each holds at most its
@@ -150,9 +151,19 @@ if {$nodes_per_centre * $::env(CTS_CENTRES) != [llength $shares]} {
   utl::error FLW 952 "[llength $shares] nodes do not divide among $::env(CTS_CENTRES) centre buffers"
 }
 
-# the centre buffers sit together in the middle of the nodes' span rather than
-# at the groups' centroid, which the pool pulls north-east, so that no node
-# hangs on a long branch
+# the centre point is the middle of the nodes' span rather than the groups'
+# centroid, which the pool pulls north-east. The last trunk repeater sits
+# there and drives the centre buffers, and each centre buffer sits in the
+# middle of its own nodes' span. In run L the four centre buffers sat
+# together at the centre point, and the far node of the west quarter,
+# 105 um away, saw 73.7 ps of slew (limit 60 ps); on run L's tree-step
+# database, the placement estimate gave 70.5 ps there, and 35.6 ps with the
+# centre buffers moved to their quarters, with the worst centre input at
+# 50.7 ps.
+proc span_middle {xs ys} {
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
 set node_xs {}
 set node_ys {}
 foreach share $shares {
@@ -160,8 +171,7 @@ foreach share $shares {
   lappend node_xs $x
   lappend node_ys $y
 }
-set centre_x [expr {([tcl::mathfunc::min {*}$node_xs] + [tcl::mathfunc::max {*}$node_xs]) / 2}]
-set centre_y [expr {([tcl::mathfunc::min {*}$node_ys] + [tcl::mathfunc::max {*}$node_ys]) / 2}]
+lassign [span_middle $node_xs $node_ys] centre_x centre_y
 
 # root and trunk: the port's net now drives the root buffer alone
 proc output_net {inst} { return [[$inst findITerm Y] getNet] }
@@ -170,8 +180,9 @@ set x [expr {[$pin_box xMax] + [$root_cell getWidth]}]
 set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set net [output_net [clock_buffer $root_cell clock_root $x $y $port_net]]
 set repeaters $::env(CTS_TRUNK_REPEATERS)
+if {$repeaters < 1} { utl::error FLW 953 "CTS_TRUNK_REPEATERS is $repeaters; the last repeater drives the centre buffers" }
 for {set step 1} {$step <= $repeaters} {incr step} {
-  set fraction [expr {double($step) / ($repeaters + 1)}]
+  set fraction [expr {double($step) / $repeaters}]
   set net [output_net [clock_buffer $node_cell clock_trunk_$step [expr {$x + $fraction * ($centre_x - $x)}] \
     [expr {$y + $fraction * ($centre_y - $y)}] $net]]
 }
@@ -181,7 +192,10 @@ set node_index 0
 foreach share $shares x $node_xs y $node_ys {
   set centre [expr {$node_index / $nodes_per_centre}]
   if {$node_index % $nodes_per_centre == 0} {
-    set centre_net [output_net [clock_buffer $node_cell clock_centre_$centre $centre_x $centre_y $trunk_net]]
+    set first $node_index
+    set last [expr {$node_index + $nodes_per_centre - 1}]
+    lassign [span_middle [lrange $node_xs $first $last] [lrange $node_ys $first $last]] cx cy
+    set centre_net [output_net [clock_buffer $node_cell clock_centre_$centre $cx $cy $trunk_net]]
   }
   set node_net [output_net [clock_buffer $node_cell clock_node_$node_index $x $y $centre_net]]
   foreach group $share { [lindex $group 2] connect $node_net }

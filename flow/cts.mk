@@ -29,7 +29,8 @@ export CTS_NODE_PADS          = 3
 export CTS_PAD_CELLS          = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export CTS_NODE_SLOW_CELLS    = BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_NODE_TOLERANCE     = 2.0
-export CTS_TRUNK_REPEATERS    = 1
+# trunk repeaters from the root buffer to the centre point, the last one on it
+export CTS_TRUNK_REPEATERS    = 2
 # the estimates after the tree and after global routing take 1.2 times the
 # platform's wire capacitance. On run I's routed database, the extracted
 # paths into dsp_data carried about a fifth more net capacitance than the
