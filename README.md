@@ -4,7 +4,7 @@ Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster 
 
 ![Routed layout, run N (release 1.1)](runs/route_layout_run_n.png)
 
-**Status: not signed off.** Release 1.1 is made from **run N**, one `make signoff` at 5638bc5 in a clean checkout with an empty build folder and an empty home folder: its verdict is **`SIGNOFF OPEN`**, 26 passed, with slack and electrical open on their `signoff/pending` rows, and routing, DRC, LVS, parasitics, IR drop, clocks and every other check passed ("Run N" in the run record). Release 1.0 was run I (f5f4baf, `SIGNOFF FAIL`). Run N's router finished with no marker after 22 rounds, and its ECO stage, corrected after run M had lost the wires of the nets on the cells it swapped (b5f65bf), kept every wire. What is open: setup at SS_aged (-30.2 ps on 26 endpoints), the slew limit on 285 pins, and two own checks, clock slew (68.2 ps against 60) and clock layers. After run N the flow changed at its cause in the pool's densest spot: the scan enable tree is rebuilt by location after global placement and after the clock gates are cloned (63bdc10). Together with the clock top that puts each centre buffer in its own quarter (back at HEAD), it took that spot from 87.6% to 77.7% cell cover and the closing setup estimate after global routing from -41.4 to +3.4 ps. The detailed route had 114 markers after round 7 (run M: 596) ("Scan enable tree by location"). No full run has used these two changes yet.
+**Status: not signed off.** Release 1.1 is made from **run N**, one `make signoff` at 5638bc5 in a clean checkout with an empty build folder and an empty home folder: its verdict is **`SIGNOFF OPEN`**, 26 passed, with slack and electrical open on their `signoff/pending` rows, and routing, DRC, LVS, parasitics, IR drop, clocks and every other check passed ("Run N" in the run record). Release 1.0 was run I (f5f4baf, `SIGNOFF FAIL`). Run N's router finished with no marker after 22 rounds, and its ECO stage, corrected after run M had lost the wires of the nets on the cells it swapped (b5f65bf), kept every wire. What is open: setup at SS_aged (-30.2 ps on 26 endpoints), the slew limit on 285 pins, and two own checks, clock slew (68.2 ps against 60) and clock layers. After run N the flow changed at its cause in the pool's densest spot: the scan enable tree is rebuilt by location after global placement and after the clock gates are cloned (63bdc10). Together with the clock top that puts each centre buffer in its own quarter (back at HEAD), it took that spot from 87.6% to 77.7% cell cover and the closing setup estimate after global routing from -41.4 to +3.4 ps. The detailed route ended with one marker, on the root's clock net (run M's route: none, after many more markers on the way) ("Scan enable tree by location"). No full run has used these two changes yet.
 
 ## Targets
 
@@ -45,7 +45,7 @@ Open, each with its figure from run N and its cause in `signoff/pending`:
 - Clock layers: 92 of 103 nets above the leaves have wire off M6 and M7 away from their pins. In run L's tree, 63 of the 75 group nets drive clock gates. The global router keeps the clock layers only for clock nets that clock no register, and a gate's clock pin counts as a register clock, so those nets are routed as signals. The other failing nets have 1 to 6 um on M2 to M5, just beyond the check's 0.5 um reach of a pin.
 - The ECO stage's hold and slew repair after routing still need new or larger cells and an incremental route, which ran out of memory in every test.
 
-Setup, electrical, clock slew and clock layers have each been attempted by at least three full runs (G, I, J, L, M, N), each with a different fix at its cause. The flow at HEAD differs from run N's in two changes, judged together up to eight rounds of detailed routing but in no full run. The scan enable tree is rebuilt by location, which relieves the pool's densest spot, where run N's slew misses and setup-critical buffers sit. The clock top puts each centre buffer in its own quarter, which addresses clock slew and the late launch of bank 0. With both, the route had 114 markers after round 7 (run M: 596, and it ended with none). The next step is one `make signoff` at HEAD from a clean checkout, about 4 hours 40 minutes at 11 threads.
+Setup, electrical, clock slew and clock layers have each been attempted by at least three full runs (G, I, J, L, M, N), each with a different fix at its cause. The flow at HEAD differs from run N's in two changes, judged together up to eight rounds of detailed routing but in no full run. The scan enable tree is rebuilt by location, which relieves the pool's densest spot, where run N's slew misses and setup-critical buffers sit. The clock top puts each centre buffer in its own quarter, which addresses clock slew and the late launch of bank 0. With both, the route had 114 markers after round 7 (run M: 596). It ended its 30 rounds in 67 minutes with one marker: an M6 spacing marker between a VDD strap and the root buffer's wide clock net, near the root, away from the pool. The next step is to clear that marker at its cause, then run one `make signoff` from a clean checkout, about 4 hours 40 minutes at 11 threads.
 
 ## Repository
 
