@@ -343,7 +343,7 @@ The flops of one pool entry lie over most of the north-east quadrant, because th
 
 Every flop thus has seven cells above it: the root, two repeaters, a centre, a node, a group and a leaf or clone, and the early nodes' pads. The second repeater came after run L, whose four centre buffers stood together at the centre point: the west quarter's far node, 105 um from them, saw 73.7 ps of slew at SS against the 60 ps limit (68.2 ps in run N), and the worst setup path launched under that node. With each centre buffer in its own quarter, the placement estimate on run L's placement put the worst slew on the tree at 49.6 ps (70.5 ps with the old top, by the same estimate), and the nodes' arrivals before balancing within 19 ps of each other (30 ps with the old top), for about 20 ps more insertion delay. The ladder that the plan budgets has six cells including the port's driver, and each added level costs about 40 ps at SS with aging, so the cells above the leaves are SLVT. At SS with aging, estimated after the tree on run G's placement, the levels took about 40, 43, 50, 45 to 80, 40 to 50 and 30 to 40 ps, which put the latest clock pin at about 320 ps against the 350 ps limit. The pads go only on the early nodes, so they leave the latest pin where it was. Runs M and N (release 1.1) were built with the old top, one repeater and the centre buffers together at the centre point. The new top's route converged slowly in the wait pool's densest spot until the scan enable tree was rebuilt by location (see Scan).
 
-Every clock net above the leaves runs on M6 and M7, apart from vias to pins, and leaf nets run on lower layers. The root, trunk, centre and node nets have a non-default rule of 160 nm width and 72 nm spacing on M6 and M7. That width is the first wide entry of the layers' width table, and an odd multiple of the minimum, as the deck's width rule (M6.W.3) requires, and the spacing is the table's spacing for wide wires. At minimum width the one centre net of runs G and I (287 um to eight nodes) gave 107 ps of slew at the far node and 23 ps between the nodes' inputs in run I; at 160 nm it still gave 87.7 ps at SS in run J, at 61 fF, which is why run K splits it among four centre buffers. The pads' short nets carry no rule. The group nets are routed at default width and spacing, because with a rule on all nets above the leaves the global router gave it up one net per round of congestion iterations and did not finish.
+Every clock net above the leaves runs on M6 and M7, apart from vias to pins, and leaf nets run on lower layers. The root, trunk, centre and node nets have a non-default rule of 160 nm width and 72 nm spacing on M6 and M7. That width is the first wide entry of the layers' width table, and an odd multiple of the minimum, as the deck's width rule (M6.W.3) requires, and the spacing is the table's spacing for wide wires. At minimum width the one centre net of runs G and I (287 um to eight nodes) gave 107 ps of slew at the far node and 23 ps between the nodes' inputs in run I; at 160 nm it still gave 87.7 ps at SS in run J, at 61 fF, which is why run K splits it among four centre buffers. Each buffer on these nets (root, trunk repeaters, centre buffers and nodes) is placed at least 0.81 um, three rows, clear of the M6 power straps, since their pins are reached from M6: in a route of the tree with a centre buffer per quarter, trunk repeater 1 stood 42 nm from a VDD strap, and the via to its input, 16 nm from the strap, left the one spacing marker that outlived the router's 30 rounds. The pads' short nets carry no rule. The group nets are routed at default width and spacing, because with a rule on all nets above the leaves the global router gave it up one net per round of congestion iterations and did not finish.
 
 .. list-table:: Clock tree at SS with aging and OCV
    :header-rows: 1

@@ -16,7 +16,7 @@
 #
 # Variables: CTS_ROOT_CELL, CTS_NODE_CELL, CTS_TREE_CELL, CTS_LEAF_CELL, CTS_MACRO_LEAF_CELL,
 # CTS_LEAF_SINKS, CTS_GATED_LEAF_SINKS, CTS_LEAF_SPAN, CTS_GATED_LEAF_SPAN, CTS_GROUP_LOADS,
-# CTS_NODES, CTS_CENTRES, CTS_TRUNK_REPEATERS.
+# CTS_NODES, CTS_CENTRES, CTS_TRUNK_REPEATERS, CTS_TRUNK_STRAP_CLEARANCE.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_port [$block findBTerm clk]
@@ -48,6 +48,51 @@ proc clock_buffer {master name x y in_net} {
   place_centred $inst $x $y
   incr ::clock_cells
   return $inst
+}
+
+# the trunk rule's nets (root to nodes) reach their buffers' pins from M6,
+# whose power straps run across the core in pairs. In a route of the tree
+# with the quarter top, trunk repeater 1 stood 42 nm above a VDD strap; its
+# input's via to M6 came 16 nm from the strap, and that one spacing marker
+# outlived the router's 30 rounds. In runs M and N every such buffer stood at
+# least 312 nm clear of a strap or right under one. So each of these buffers
+# is moved off the strap pairs by CTS_TRUNK_STRAP_CLEARANCE um, to the nearer
+# side, before legalisation, which moves a cell a row or two.
+set ::m6_straps {}
+foreach supply {VDD VSS} {
+  set supply_net [$block findNet $supply]
+  if {$supply_net eq "NULL"} { utl::error FLW 954 "no supply net $supply for the trunk's strap clearance" }
+  foreach swire [$supply_net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      lappend ::m6_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+if {![llength $::m6_straps]} { utl::error FLW 955 "no M6 power straps found for the trunk's strap clearance" }
+proc keep_off_straps {inst} {
+  set clearance [ord::microns_to_dbu $::env(CTS_TRUNK_STRAP_CLEARANCE)]
+  set core [[ord::get_db_block] getCoreArea]
+  set height [[$inst getMaster] getHeight]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set box [$inst getBBox]
+    set moved 0
+    foreach strap $::m6_straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {[$box xMax] <= $sx0 || [$box xMin] >= $sx1} continue
+      if {[$box yMax] + $clearance <= $sy0 || [$box yMin] - $clearance >= $sy1} continue
+      set below [expr {$sy0 - $clearance - $height}]
+      set above [expr {$sy1 + $clearance}]
+      set y [expr {abs([$box yMin] - $below) <= abs([$box yMin] - $above) ? $below : $above}]
+      if {$y < [$core yMin]} { set y $above }
+      if {$y + $height > [$core yMax]} { set y $below }
+      $inst setLocation [$box xMin] [expr {int($y)}]
+      set moved 1
+      break
+    }
+    if {!$moved} return
+  }
+  utl::error FLW 956 "[$inst getName] finds no place clear of the M6 straps"
 }
 
 # one buffer for each cluster of loads, at its middle; returns the buffers'
@@ -179,12 +224,14 @@ set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
 set x [expr {[$pin_box xMax] + [$root_cell getWidth]}]
 set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set net [output_net [clock_buffer $root_cell clock_root $x $y $port_net]]
+keep_off_straps [$block findInst clock_root]
 set repeaters $::env(CTS_TRUNK_REPEATERS)
 if {$repeaters < 1} { utl::error FLW 953 "CTS_TRUNK_REPEATERS is $repeaters; the last repeater drives the centre buffers" }
 for {set step 1} {$step <= $repeaters} {incr step} {
   set fraction [expr {double($step) / $repeaters}]
   set net [output_net [clock_buffer $node_cell clock_trunk_$step [expr {$x + $fraction * ($centre_x - $x)}] \
     [expr {$y + $fraction * ($centre_y - $y)}] $net]]
+  keep_off_straps [$block findInst clock_trunk_$step]
 }
 set trunk_net $net
 
@@ -196,8 +243,10 @@ foreach share $shares x $node_xs y $node_ys {
     set last [expr {$node_index + $nodes_per_centre - 1}]
     lassign [span_middle [lrange $node_xs $first $last] [lrange $node_ys $first $last]] cx cy
     set centre_net [output_net [clock_buffer $node_cell clock_centre_$centre $cx $cy $trunk_net]]
+    keep_off_straps [$block findInst clock_centre_$centre]
   }
   set node_net [output_net [clock_buffer $node_cell clock_node_$node_index $x $y $centre_net]]
+  keep_off_straps [$block findInst clock_node_$node_index]
   foreach group $share { [lindex $group 2] connect $node_net }
   puts "Clock: node $node_index under centre $centre, [llength $share] groups"
   incr node_index

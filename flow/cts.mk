@@ -42,6 +42,9 @@ export CTS_TRUNK_LAYERS       = M6 M7
 # um, from the layers' width and spacing tables
 export CTS_TRUNK_WIDTH        = 0.160
 export CTS_TRUNK_SPACING      = 0.072
+# um between an M6 power strap and a trunk-rule buffer (root, trunk, centre,
+# node) before legalisation: three rows
+export CTS_TRUNK_STRAP_CLEARANCE = 0.81
 # ps, under the 60 ps limit by what routing adds
 export CTS_GATE_SLEW          = 45
 # the tree step sees only the port's net, which has one sink, and skips it

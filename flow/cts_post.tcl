@@ -178,3 +178,20 @@ foreach inst [$block getInsts] {
   incr trunks
 }
 puts "Clock: $trunks trunk nets with the non-default rule clock_trunk on $::env(CTS_TRUNK_LAYERS)"
+
+# the trunk-rule buffers' legal places against the M6 straps (clock_tree.tcl)
+set nearest {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(root|trunk_[0-9]+|centre_[0-9]+|node_[0-9]+)$} [$inst getName]]} continue
+  set box [$inst getBBox]
+  set gap 1e9
+  foreach strap $::m6_straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {[$box xMax] <= $sx0 || [$box xMin] >= $sx1} continue
+    set gap [expr {min($gap, max($sy0 - [$box yMax], [$box yMin] - $sy1))}]
+  }
+  lappend nearest [list [$inst getName] $gap]
+}
+set nearest [lsort -real -index 1 $nearest]
+puts [format "Clock: trunk-rule buffers at least %.3f um from an M6 strap (%s)" \
+  [ord::dbu_to_microns [lindex $nearest 0 1]] [lindex $nearest 0 0]]
