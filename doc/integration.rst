@@ -180,9 +180,9 @@ Sign-off holds the clock arrival at every register on a port path within 5% of t
 Clock
 =====
 
-``clk`` is the root pin, on M6 at the south end of the west edge. The block has one clock, timed as ``core_clk`` (1,111 ps) in ``func`` and ``capture`` and as ``scan_clk`` (10,000 ps) in ``shift``. A root buffer beside the pin drives a trunk with one repeater to four centre buffers, each of which drives four of the sixteen node buffers; the early nodes have up to three pad buffers ahead of them, which balance the nodes' arrivals, and group buffers and leaf buffers follow. The clock gates are cloned beside their flops, every flop has six cells above it besides the pads, and each register file's clock pin has a leaf buffer of its own. The cells above the leaves are SLVT, and the leaves and clock gates LVT.
+``clk`` is the root pin, on M6 at the south end of the west edge. The block has one clock, timed as ``core_clk`` (1,111 ps) in ``func`` and ``capture`` and as ``scan_clk`` (10,000 ps) in ``shift``. A root buffer beside the pin drives a trunk of two repeaters; the second stands at the middle of the nodes' span and drives four centre buffers, each standing in the middle of its own quarter and driving four of the sixteen node buffers. Early nodes may have up to three pad buffers ahead of them, which balance the nodes' arrivals (the final run needed none; its early nodes are smaller cells instead), and group buffers and leaf buffers follow. The buffers on the trunk rule's nets stand at least 0.81 um clear of the M6 power straps. The clock gates are cloned beside their flops, every flop has seven cells above it besides the pads, and each register file's clock pin has a leaf buffer of its own. The cells above the leaves are SLVT, and the leaves and clock gates LVT.
 
-Every clock net above the leaves is routed on M6 and M7, apart from vias to pins. The root, trunk, centre and node nets have a non-default rule of 160 nm width and 72 nm spacing on M6 and M7, and the group nets the default rule. Leaf nets run on the lower layers. In the final run 92 of 103 of the nets above the leaves have wire below M6 away from their pins.
+Every clock net above the leaves is routed on M6 and M7, apart from vias to pins. The root, trunk, centre and node nets have a non-default rule of 160 nm width and 72 nm spacing on M6 and M7, and the group nets the default rule. Leaf nets run on the lower layers. In the final run 90 of the 99 nets from the port to the groups have wire below M6 more than 0.5 um from their pins, nearly all of it the router's access to the pins of leaf buffers and clock gates.
 
 The other clusters are matched to an insertion delay of 350 ps, so the top's tree must make up the difference in the table below at the ``clk`` pin of each copy. The timing models give the block's own insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. Insertion delay is taken at the latest sink and skew between the late latencies of all sinks, the macros' clock pins included.
 
@@ -194,21 +194,21 @@ The other clusters are matched to an insertion delay of 350 ps, so the top's tre
      - Against 350 ps (ps)
      - Skew (ps)
    * - SS_aged
-     - 283.7
-     - 66.3
-     - 49.7
+     - 297.2
+     - 52.8
+     - 47.4
    * - SS
-     - 269.9
-     - 80.1
-     - 48.0
+     - 281.6
+     - 68.4
+     - 45.6
    * - TT
-     - 216.5
-     - 133.5
-     - 41.3
+     - 221.6
+     - 128.4
+     - 38.1
    * - FF
-     - 188.6
-     - 161.4
-     - 37.7
+     - 189.8
+     - 160.2
+     - 33.8
 
 Reset
 =====
@@ -305,9 +305,9 @@ The flow reads copies of the kit's Liberty that a build-time script writes (``ma
 Sign-off status
 ===============
 
-The block counts as signed off only on a ``SIGNOFF PASS`` of the project's sign-off on the final database. The final run's verdict is ``SIGNOFF OPEN`` (26 checks passed), with these checks open on the project's pending list: slack (setup at SS_aged) and electrical (slew on 285 data pins at SS).
+The block counts as signed off only on a ``SIGNOFF PASS`` of the project's sign-off on the final database. The final run's own verdict is ``SIGNOFF FAIL`` (26 checks passed): slack failed only because the project's pending list still held a setup row under which nothing failed, and electrical (slew on 33 pins at SS, seven of them ``scan_out`` ports) was open on that list. With the stale row removed, a second sign-off of the same database gave ``SIGNOFF OPEN`` (28 checks passed), with electrical open.
 
-The final run is run N, at commit 5638bc5. Its port skew, the worst over all corners, is 16.7 ps (SS_aged).
+The final run is run O, at commit 94fbaec. Its port skew, the worst over all corners, is 20.0 ps (SS_aged).
 
 .. list-table:: Results of the final run
    :header-rows: 1
@@ -316,16 +316,16 @@ The final run is run N, at commit 5638bc5. Its port skew, the worst over all cor
      - Worst setup slack (ps)
      - Worst hold slack (ps)
    * - SS_aged
-     - -30.2
-     - +27.0
+     - +9.0
+     - +27.6
    * - SS
-     - +39.9
-     - +28.5
+     - +63.2
+     - +28.0
    * - TT
-     - +214.6
-     - +16.3
+     - +229.2
+     - +17.0
    * - FF
-     - +303.6
-     - +5.7
+     - +316.4
+     - +8.1
 
 Sign-off judges the flat block in the modes ``func``, ``capture`` and ``shift`` at the four corners. It does not judge the views. They are read back by ``make views-test`` only, and the timing models are not compared with flat timing of the block. The register files are judged by their typical view with a derate, and their layout is not in the GDS. Insertion delay and skew at the macros' clock pins, the scan chains and the state of the outputs after reset are measured by the project's own checks, which are not part of sign-off.
