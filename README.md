@@ -43,7 +43,7 @@ Open, each with its figure from run O and its cause in `signoff/pending`:
 - Clock layers: 90 of the 99 clock nets from the port to the groups have wire off M6 and M7 more than 0.5 um from a pin. On the route that judged run O's tree before run O, 439 of the 467 such shapes on the group nets end within 2 um of a pin: they are the router's access to the M1 pins of leaf buffers and clock gates ("Clock layers on the experiment's route"). The check keeps its 0.5 um reach.
 - The ECO stage's hold and slew repair after routing still need new or larger cells and an incremental route, which ran out of memory in every test.
 
-Electrical and clock layers have each been attempted by at least three full runs (G, I, J, L, M, N, O), each with a different fix at its cause. Next: the `scan_out` ports. Each chain ends on a register that reset clears, in the scoreboard or the dispatch unit, and its port buffer stands beside that register, so in run O the buffers drive 81 to 125 um of wire to their ports on the south edge, under the 130 um at which the repairs add a repeater. Then the few data nets left, and the pin-access jogs of the clock nets.
+Electrical and clock layers have each been attempted by at least three full runs (G, I, J, L, M, N, O), each with a different fix at its cause. Next: the `scan_out` ports. Each chain ends on a register that reset clears, in the scoreboard or the dispatch unit, and its port buffer stands beside that register, so in run O the buffers drive 54 to 125 um of wire to their ports on the south edge (the seven ports over the limit: 104 to 125 um), under the 130 um at which the repairs add a repeater. Then the few data nets left, and the pin-access jogs of the clock nets.
 
 ## Repository
 
