@@ -54,3 +54,6 @@ export CTS_ARGS               = -clk_nets clk
 # parasitics is 139 um, and 60 um buffered 853 wires and cost 30 ps of setup
 export REPAIR_SLEW_MARGIN     = 20
 export REPAIR_MAX_WIRE        = 130
+# um from an output port to its driver beyond which a repeater is placed
+# halfway (port_repeaters.tcl)
+export PORT_WIRE_MAX          = 60

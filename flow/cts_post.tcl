@@ -142,6 +142,11 @@ puts [format "Clock: %d pads; node arrivals at the groups %.1f to %.1f ps, from 
   [tcl::mathfunc::min {*}[dict values $arrivals]] $latest]
 report_clock_latency
 
+# repeaters on the wires to distant output ports
+source [file join [file dirname [info script]] port_repeaters.tcl]
+add_port_repeaters $block $db $::env(PORT_WIRE_MAX) BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
+
 # the clones' enables and scan enables are new nets of up to a few dozen
 # loads, unbuffered until here. In run J the extracted slew passed the 100 ps
 # limit on 1,666 pins, 1,299 of them by under 10 ps, where the estimate had
