@@ -46,6 +46,40 @@ proc report_figures {label} {
     [sta::max_fanout_violation_count]]
 }
 
+# pins over the slew limit at the slow corner (name -> ps over)
+proc slew_excess {} {
+  set report $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set excess [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] == 5 && [lindex $line 4] eq "(VIOLATED)"} {
+      dict set excess [lindex $line 0] [expr {-[lindex $line 3]}]
+    }
+  }
+  close $channel
+  return $excess
+}
+
+# the instance that drives a pin's net, or "" for a net driven by a port
+proc pin_driver {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { return "" }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {[$iterm isOutputSignal]} { return $inst }
+    set net [$iterm getNet]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 # connectivity of every signal net, to find the nets that the repairs touch
 proc net_pins {} {
   set pins [dict create]
@@ -124,6 +158,43 @@ if {$::env(ECO_METAL_FREE)} {
       -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
       -skip_last_gasp -verbose
   }
+
+  # slew by threshold voltage: the driver of each pin over the limit is
+  # swapped to its SLVT flavour. A swap stays only where the pin's excess
+  # falls, no other pin goes over and neither setup nor hold loses slack.
+  step "repair slew by threshold voltage" {
+    set kept 0
+    set tried 0
+    set excess [slew_excess]
+    set setup_floor [sta::worst_slack -corner slow -max]
+    set hold_floor [sta::worst_slack -corner fast -min]
+    set drivers {}
+    dict for {pin over} $excess {
+      set driver [pin_driver $pin]
+      if {$driver eq "" || $driver in $drivers} continue
+      lappend drivers $driver
+      set old [[$driver getMaster] getName]
+      if {![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} new]} continue
+      if {[[ord::get_db] findMaster $new] eq "NULL"} continue
+      incr tried
+      replace_cell [$driver getName] $new
+      set after [slew_excess]
+      set better [expr {![dict exists $after $pin] || [dict get $after $pin] < $over}]
+      foreach other [dict keys $after] {
+        if {![dict exists $excess $other]} { set better 0 }
+      }
+      if {$better && [sta::worst_slack -corner slow -max] >= $setup_floor \
+          && [sta::worst_slack -corner fast -min] >= $hold_floor} {
+        set excess $after
+        incr kept
+        puts "ECO: slew at $pin from [format %.1f $over] ps over, $old to $new kept"
+      } else {
+        replace_cell [$driver getName] $old
+      }
+    }
+    puts "ECO: $kept of $tried slew swaps kept"
+  }
+
   set places_after [inst_places]
   set swapped [metal_free_swaps $places_before $places_after $pins_before [net_pins] master_outline]
   puts "ECO: $swapped cells to swap to another threshold voltage, none moved"
