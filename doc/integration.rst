@@ -103,7 +103,7 @@ The signal pins are 0.4 um deep from the block's edge. The supply pins ``VDD`` a
 Port timing
 ===========
 
-Every output is driven from a register. Port delays count from the clock edge at the register whose clock arrival is nearest the mean clock arrival of the block's registers, which the SDC names by ``-reference_pin``. They do not count from the edge at ``clk``. The minimum delay is 0 ps on every port. Inputs are driven by ``BUFx2_ASAP7_75t_R``, outputs carry 5 fF, and the clock uncertainty is 33 ps for setup and 8 ps for hold.
+Every output is driven from a register. An output more than 60 um from its driver passes through a repeater halfway along its wire, which in the final run are 15 of the ``scan_out`` ports, 13 of the ``dsp_data`` bits and ``rel_valid[3]``. Port delays count from the clock edge at the register whose clock arrival is nearest the mean clock arrival of the block's registers, which the SDC names by ``-reference_pin``. They do not count from the edge at ``clk``. The minimum delay is 0 ps on every port. Inputs are driven by ``BUFx2_ASAP7_75t_R``, outputs carry 5 fF, and the clock uncertainty is 33 ps for setup and 8 ps for hold.
 
 .. list-table:: Port budgets (external delay, ps)
    :header-rows: 1
@@ -173,7 +173,7 @@ The budget is the neighbour's share of the cycle, and the block's paths to and f
    * - ``scan_in[k]``
      - ``SI`` of the first flop of chain ``k``
    * - ``scan_out[k]``
-     - A buffer from ``QN`` of the last flop of chain ``k``
+     - A buffer from ``QN`` of the last flop of chain ``k`` (and a repeater, except on ``scan_out[4]``)
 
 Sign-off holds the clock arrival at every register on a port path within 5% of the period or 30 ps of the mean arrival, at every corner. The measured port skew is given under Sign-off status.
 
@@ -182,7 +182,7 @@ Clock
 
 ``clk`` is the root pin, on M6 at the south end of the west edge. The block has one clock, timed as ``core_clk`` (1,111 ps) in ``func`` and ``capture`` and as ``scan_clk`` (10,000 ps) in ``shift``. A root buffer beside the pin drives a trunk of two repeaters; the second stands at the middle of the nodes' span and drives four centre buffers, each standing in the middle of its own quarter and driving four of the sixteen node buffers. Early nodes may have up to three pad buffers ahead of them, which balance the nodes' arrivals (the final run needed none; its early nodes are smaller cells instead), and group buffers and leaf buffers follow. The buffers on the trunk rule's nets stand at least 0.81 um clear of the M6 power straps. The clock gates are cloned beside their flops, every flop has seven cells above it besides the pads, and each register file's clock pin has a leaf buffer of its own. The cells above the leaves are SLVT, and the leaves and clock gates LVT.
 
-Every clock net above the leaves is routed on M6 and M7, apart from vias to pins. The root, trunk, centre and node nets have a non-default rule of 160 nm width and 72 nm spacing on M6 and M7, and the group nets the default rule. Leaf nets run on the lower layers. In the final run 90 of the 99 nets from the port to the groups have wire below M6 more than 0.5 um from their pins, nearly all of it the router's access to the pins of leaf buffers and clock gates.
+Every clock net above the leaves is routed on M6 and M7, apart from vias to pins. The root, trunk, centre and node nets have a non-default rule of 160 nm width and 72 nm spacing on M6 and M7, and the group nets the default rule. Leaf nets run on the lower layers. In the final run 88 of the 100 nets from the port to the groups have wire below M6 more than 0.5 um from their pins, nearly all of it the router's access to the pins of leaf buffers and clock gates.
 
 The other clusters are matched to an insertion delay of 350 ps, so the top's tree must make up the difference in the table below at the ``clk`` pin of each copy. The timing models give the block's own insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. Insertion delay is taken at the latest sink and skew between the late latencies of all sinks, the macros' clock pins included.
 
@@ -194,21 +194,21 @@ The other clusters are matched to an insertion delay of 350 ps, so the top's tre
      - Against 350 ps (ps)
      - Skew (ps)
    * - SS_aged
-     - 297.2
-     - 52.8
-     - 47.4
+     - 301.3
+     - 48.7
+     - 53.1
    * - SS
-     - 281.6
-     - 68.4
-     - 45.6
+     - 285.6
+     - 64.4
+     - 51.1
    * - TT
-     - 221.6
-     - 128.4
-     - 38.1
+     - 225.4
+     - 124.6
+     - 43.3
    * - FF
-     - 189.8
-     - 160.2
-     - 33.8
+     - 194.1
+     - 155.9
+     - 39.5
 
 Reset
 =====
@@ -266,11 +266,11 @@ The block has one supply, ``VDD`` and ``VSS``, on the M9 straps given under Outl
    * - Figure
      - Value
    * - Static drop, ``VDD``
-     - 1.52% (10.6 mV at 0.7 V)
+     - 1.53% (10.7 mV at 0.7 V)
    * - Static drop, ``VSS``
-     - 1.37% (9.6 mV)
+     - 1.35% (9.5 mV)
    * - Power on the workload, whole block
-     - 75.5 mW
+     - 76.3 mW
    * - Power on the workload, register files
      - 49.5 mW
 
@@ -305,9 +305,9 @@ The flow reads copies of the kit's Liberty that a build-time script writes (``ma
 Sign-off status
 ===============
 
-The block counts as signed off only on a ``SIGNOFF PASS`` of the project's sign-off on the final database. The final run's own verdict is ``SIGNOFF FAIL`` (26 checks passed): slack failed only because the project's pending list still held a setup row under which nothing failed, and electrical (slew on 33 pins at SS, seven of them ``scan_out`` ports) was open on that list. With the stale row removed, a second sign-off of the same database gave ``SIGNOFF OPEN`` (28 checks passed), with electrical open.
+The block counts as signed off only on a ``SIGNOFF PASS`` of the project's sign-off on the final database. The final run's verdict is ``SIGNOFF OPEN`` (27 checks passed), with electrical (slew on 8 pins at SS and SS_aged, up to 0.1035 ns, none at TT or FF) open on the project's pending list.
 
-The final run is run O, at commit 94fbaec. Its port skew, the worst over all corners, is 20.0 ps (SS_aged).
+The final run is run P, at commit 6aa805a. Its port skew, the worst over all corners, is 23.9 ps (SS_aged).
 
 .. list-table:: Results of the final run
    :header-rows: 1
@@ -316,16 +316,16 @@ The final run is run O, at commit 94fbaec. Its port skew, the worst over all cor
      - Worst setup slack (ps)
      - Worst hold slack (ps)
    * - SS_aged
-     - +9.0
-     - +27.6
+     - +6.4
+     - +28.6
    * - SS
-     - +63.2
-     - +28.0
+     - +67.2
+     - +29.4
    * - TT
-     - +229.2
-     - +17.0
+     - +237.0
+     - +17.2
    * - FF
-     - +316.4
-     - +8.1
+     - +326.9
+     - +8.2
 
 Sign-off judges the flat block in the modes ``func``, ``capture`` and ``shift`` at the four corners. It does not judge the views. They are read back by ``make views-test`` only, and the timing models are not compared with flat timing of the block. The register files are judged by their typical view with a derate, and their layout is not in the GDS. Insertion delay and skew at the macros' clock pins, the scan chains and the state of the outputs after reset are measured by the project's own checks, which are not part of sign-off.
