@@ -4,7 +4,7 @@ Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster 
 
 ![Routed layout, run P (release 1.3)](runs/route_layout_run_p.png)
 
-**Status: not signed off.** Release 1.3 is made from **run P**, one `make signoff` at 6aa805a in a clean checkout with an empty build folder and an empty home folder ("Run P" in the run record). Its verdict is **`SIGNOFF OPEN`**, 27 passed, with electrical open on its row of `signoff/pending`. Setup and hold are met in every mode and corner on the extracted routed design (+6.4 ps setup at SS_aged, +8.2 ps hold at FF), routing ended with no marker, and DRC, LVS, IR drop, clocks and every other sign-off check but electrical passed. What is open: the slew limit on 8 pins of 4 nets at SS and SS_aged (up to 0.1035 ns, none at TT or FF) and the own clock-layer check (88 of 100 nets, nearly all by pin-access jogs of up to 2 um). Release 1.2 was run O (94fbaec, 33 slew misses up to 0.126 ns), release 1.1 run N (5638bc5, setup -30.2 ps and 285 slew misses), release 1.0 run I (f5f4baf, `SIGNOFF FAIL`).
+**Status: not signed off.** Release 1.3 is made from **run P**, one `make signoff` at 6aa805a in a clean checkout with an empty build folder and an empty home folder ("Run P" in the run record). Its verdict is **`SIGNOFF OPEN`**, 27 passed, with electrical open on its row of `signoff/pending`. With run P's record and the pending rows restated from it (7a479b2), `signoff run` on run P's unchanged build gave `SIGNOFF OPEN`, 28 passed, the record check included; that is a second sign-off of the same layout, not a second full run. Setup and hold are met in every mode and corner on the extracted routed design (+6.4 ps setup at SS_aged, +8.2 ps hold at FF), routing ended with no marker, and DRC, LVS, IR drop, clocks and every other sign-off check but electrical passed. What is open: the slew limit on 8 pins of 4 nets at SS and SS_aged (up to 0.1035 ns, none at TT or FF) and the own clock-layer check (88 of 100 nets, nearly all by pin-access jogs of up to 2 um). Release 1.2 was run O (94fbaec, 33 slew misses up to 0.126 ns), release 1.1 run N (5638bc5, setup -30.2 ps and 285 slew misses), release 1.0 run I (f5f4baf, `SIGNOFF FAIL`).
 
 ## Targets
 
@@ -72,7 +72,7 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 make ci
 ```
 
-This runs `signoff run signoff/clapboard.toml --only lock,design,bench,coverage,mutants`, the bad-input tests of the kit additions, the floorplan check, the metal-free ECO's guard on good and bad changes, the own checks and the views' read-back, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and the floorplan check. CI calls it from `.ci/run`. One whole `.ci/run` from a fresh clone with an empty home folder took 2,212 s at 5149b4d (at the lowest priority, beside run P's tree step at 11 threads), 1,818 s at d374b69 (at the lowest priority, with only short analysis sessions beside it), 1,930 s at f26a9cd (at the lowest priority, beside run O at 11 threads and an experiment at 4), 1,697 s at d56384c and 1,906 s at 942b8e0 (both at the lowest priority, beside a detailed route at 11 threads), 1,342 s at 485c848 (at the lowest priority, beside run N at 11 threads and an experiment at 4), 1,368 s at b5f65bf (at the lowest priority, beside the experiments after run M), 1,559 s at 18230c8 and 1,331 s at 221231d (both at the lowest priority, beside run L at 14 threads), 1,617 s at 0bcc6b1 (at the lowest priority, beside run K's detailed route at 14 threads), 1,316 s at d933980 (with a sign-off run at 10 threads beside it) and 1,446 s at 320d70d, which is over the 20-minute aim. Bench, coverage and mutants take about 6 minutes of it, and synthesis and global placement most of the rest.
+This runs `signoff run signoff/clapboard.toml --only lock,design,bench,coverage,mutants`, the bad-input tests of the kit additions, the floorplan check, the metal-free ECO's guard on good and bad changes, the own checks and the views' read-back, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and the floorplan check. CI calls it from `.ci/run`. One whole `.ci/run` from a fresh clone with an empty home folder took 1,481 s at 7a479b2 (at the lowest priority, beside a sign-off run at 8 threads), 2,212 s at 5149b4d (at the lowest priority, beside run P's tree step at 11 threads), 1,818 s at d374b69 (at the lowest priority, with only short analysis sessions beside it), 1,930 s at f26a9cd (at the lowest priority, beside run O at 11 threads and an experiment at 4), 1,697 s at d56384c and 1,906 s at 942b8e0 (both at the lowest priority, beside a detailed route at 11 threads), 1,342 s at 485c848 (at the lowest priority, beside run N at 11 threads and an experiment at 4), 1,368 s at b5f65bf (at the lowest priority, beside the experiments after run M), 1,559 s at 18230c8 and 1,331 s at 221231d (both at the lowest priority, beside run L at 14 threads), 1,617 s at 0bcc6b1 (at the lowest priority, beside run K's detailed route at 14 threads), 1,316 s at d933980 (with a sign-off run at 10 threads beside it) and 1,446 s at 320d70d, which is over the 20-minute aim. Bench, coverage and mutants take about 6 minutes of it, and synthesis and global placement most of the rest.
 
 `make signoff` builds everything from synthesis to the GDS (`make final`), runs the whole sign-off in every mode and corner, then the own checks, and writes the aged setup report, the clock tree report and the clock-layer report under `build/reports/`. It fails when sign-off fails or an own check misses. It took 10,085 s in run I at 14 threads, 16,766 s in run M, 16,682 s in run N, 16,228 s in run O and 17,883 s in run P at 11 threads (run P: synthesis to placement 28 minutes, tree step 76, global route 76, detailed route 70, the ECO stage and finish 12, sign-off 19, own checks and reports 8). `make views` then writes the hand-off views under `build/views/` (about 10 minutes), and `make views-test` reads each one back. Other targets: `make kit`, `make synth`, `make floorplan`, `make gp`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make own-checks`, `make reports`, `make model`.
 
