@@ -162,37 +162,69 @@ if {$::env(ECO_METAL_FREE)} {
   # slew by threshold voltage: the driver of each pin over the limit is
   # swapped to its SLVT flavour. A swap stays only where the pin's excess
   # falls, no other pin goes over and neither setup nor hold loses slack.
+  # A pin still over after that gets the same trial on the cells that drive
+  # its driver's inputs, whose sharper edge shortens the driver's own: in
+  # run P the five drivers tried were all kept, and eight pins stayed over by
+  # 0.05 to 3.5 ps behind drivers that were already SLVT, among them a BUFx5
+  # fed by an LVT scan flop.
+  proc try_slew_swap {inst pin} {
+    upvar #0 slew_state state
+    set old [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} new]} { return 0 }
+    if {[[ord::get_db] findMaster $new] eq "NULL"} { return 0 }
+    set excess [dict get $state excess]
+    set over [dict get $excess $pin]
+    dict incr state tried
+    replace_cell [$inst getName] $new
+    set after [slew_excess]
+    set better [expr {![dict exists $after $pin] || [dict get $after $pin] < $over}]
+    foreach other [dict keys $after] {
+      if {![dict exists $excess $other]} { set better 0 }
+    }
+    if {$better && [sta::worst_slack -corner slow -max] >= [dict get $state setup_floor] \
+        && [sta::worst_slack -corner fast -min] >= [dict get $state hold_floor]} {
+      dict set state excess $after
+      dict incr state kept
+      puts "ECO: slew at $pin from [format %.1f $over] ps over, [$inst getName] $old to $new kept"
+      return 1
+    }
+    replace_cell [$inst getName] $old
+    return 0
+  }
+
   step "repair slew by threshold voltage" {
-    set kept 0
-    set tried 0
-    set excess [slew_excess]
-    set setup_floor [sta::worst_slack -corner slow -max]
-    set hold_floor [sta::worst_slack -corner fast -min]
+    set slew_state [dict create excess [slew_excess] tried 0 kept 0 \
+      setup_floor [sta::worst_slack -corner slow -max] \
+      hold_floor [sta::worst_slack -corner fast -min]]
     set drivers {}
-    dict for {pin over} $excess {
+    foreach pin [dict keys [dict get $slew_state excess]] {
+      if {![dict exists [dict get $slew_state excess] $pin]} continue
       set driver [pin_driver $pin]
       if {$driver eq "" || $driver in $drivers} continue
       lappend drivers $driver
-      set old [[$driver getMaster] getName]
-      if {![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} new]} continue
-      if {[[ord::get_db] findMaster $new] eq "NULL"} continue
-      incr tried
-      replace_cell [$driver getName] $new
-      set after [slew_excess]
-      set better [expr {![dict exists $after $pin] || [dict get $after $pin] < $over}]
-      foreach other [dict keys $after] {
-        if {![dict exists $excess $other]} { set better 0 }
-      }
-      if {$better && [sta::worst_slack -corner slow -max] >= $setup_floor \
-          && [sta::worst_slack -corner fast -min] >= $hold_floor} {
-        set excess $after
-        incr kept
-        puts "ECO: slew at $pin from [format %.1f $over] ps over, $old to $new kept"
-      } else {
-        replace_cell [$driver getName] $old
+      try_slew_swap $driver $pin
+    }
+    set first [dict get $slew_state kept]
+    puts "ECO: $first of [dict get $slew_state tried] slew swaps of drivers kept"
+    set upstream {}
+    foreach pin [dict keys [dict get $slew_state excess]] {
+      if {![dict exists [dict get $slew_state excess] $pin]} continue
+      set driver [pin_driver $pin]
+      if {$driver eq ""} continue
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach source [[$iterm getNet] getITerms] {
+          if {![$source isOutputSignal]} continue
+          set inst [$source getInst]
+          if {$inst in $upstream || $inst in $drivers} continue
+          lappend upstream $inst
+          if {![dict exists [dict get $slew_state excess] $pin]} continue
+          try_slew_swap $inst $pin
+        }
       }
     }
-    puts "ECO: $kept of $tried slew swaps kept"
+    puts "ECO: [expr {[dict get $slew_state kept] - $first}] slew swaps of the drivers' drivers kept"
+    puts "ECO: [dict get $slew_state kept] of [dict get $slew_state tried] slew swaps kept"
   }
 
   set places_after [inst_places]
