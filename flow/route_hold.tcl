@@ -67,15 +67,13 @@ proc repair_timing_helper {args} {
   # The design rules once more, on the loads that the setup repair left, and
   # setup again on what that repair changed. In run P the setup repair here
   # sized place33947's load place33946 from BUFx3 to BUFx12f and gave it a
-  # clone, after this stage's repair_design had run. On run P's 5_1_grt
-  # database the estimate then read 91.9 ps at place33946/A (SS) against the
-  # 80 ps that GRT_SLEW_MARGIN leaves of the 100 ps limit, with about 800
-  # pins between 80 and 100 ps, and after routing sign-off read 0.1035 ns
-  # there. On that database, read at SS_aged with the functional SDC alone,
-  # repair_design and then a setup repair took the pins over the limit on
-  # the estimate from 166 to 2, left none over 90 ps and 160 over 80 ps, and
-  # ended with setup 40 ps better than before them; repair_design alone had
-  # cost 54 ps of setup.
+  # clone, after this stage's repair_design had run, and after routing
+  # sign-off read 0.1035 ns at place33946/A. In run Q this second
+  # repair_design found 93 violations and took the pins over the limit on the
+  # estimate from 21 to none, at a cost of setup that the setup repair after
+  # it made good (-22.0 to +23.6 ps), and none of run P's pins missed after
+  # routing. The run record has the probes ("Slew after the setup repair at
+  # global route, on run P's databases") and the run ("Run Q").
   set slew_before [sta::max_slew_violation_count]
   repair_design_helper
   puts [format "Slew: repair after the setup repair, %d pins over the limit before it, %d after" \
