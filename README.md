@@ -43,7 +43,7 @@ Open, each with its figure from run Q and its cause in `signoff/pending`:
 
 - Slew on 19 pins of 6 nets at SS and SS_aged in run Q, up to 0.1233 ns, and 6 at TT and FF. These are the data nets of six repair buffers from the placement stage, whose loads sit 19 to 54 um away. None of them missed in run P, which had 8 pins up to 0.1035 ns on other nets. Every driver is SLVT, after the ECO stage swapped 13 cells to SLVT. What is left for these nets is a larger driver or a repeater, and both need a new route.
   - Both runs' ECO stages started from 29 misses on the routed design.
-  - Traced on run N's database, such misses are nets whose detailed routes detour to two or two and a half times their global routes ("Run N's slew misses traced"). The repairs before routing cannot foresee that, so which nets miss changes from one route to the next.
+  - Traced on run N's database, such misses were nets whose detailed routes detoured to two or two and a half times their global routes ("Run N's slew misses traced"). Run Q's six nets were not traced that way; their routed wire is 1.4 to 1.9 times the half perimeter of their pins. Which nets miss changed from run P's route to run Q's.
 - Clock layers: 93 of the 100 clock nets from the port to the groups have wire off M6 and M7 more than 0.5 um from a pin (run P: 88).
   - Most of it is the router's access to the M1 pins of leaf buffers and clock gates, within 2 um of a pin ("Clock layers on the experiment's route").
   - A few group nets also run for 17 to 88 um below M6. Their guides leave M6 and M7 after the incremental routes of the global-route stage, or, for nets that drive clock gates, in any route ("Clock trunk nets and the global router, on run P's global route").
