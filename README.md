@@ -49,9 +49,9 @@ Open, each with its figure from run Q and its cause in `signoff/pending`:
   - A few group nets also run for 17 to 88 um below M6. Their guides leave M6 and M7 after the incremental routes of the global-route stage, or, for nets that drive clock gates, in any route ("Clock trunk nets and the global router, on run P's global route").
   - Moving those guides to M6 and M7 ended the long runs in a probe, but left 87 nets over ("Clock trunk guides on M6 and M7, on run P's global route").
   - The check keeps its 0.5 um reach.
-- The ECO stage's hold repair and larger drivers after routing still need new or larger cells and a new route. An incremental route of a few nets ran out of memory in every test.
+- The ECO stage's hold repair and larger drivers after routing still need new or larger cells and a new route. An incremental route of a few nets ran out of memory in every test. A new route of the whole design from its guides, after a repair of 7 cells on run Q's routed database, fitted in memory (17.9 GB) but had not converged after 19 rounds (250 markers) and was stopped ("Slew repair with a new route of the whole design, on run Q's routed database").
 
-Electrical and clock layers have each been attempted by at least three full runs (G, I, J, L, M, N, O, P, Q), each with a different fix at its cause. Next: a slew repair after routing with a new route, and for the clock layers the guides of the trunk nets on M6 and M7 together with pin access that stays within the check's reach.
+Electrical and clock layers have each been attempted by at least three full runs (G, I, J, L, M, N, O, P, Q), each with a different fix at its cause. Next: a slew repair after routing whose new route converges (the route of the whole design from its guides did not within 19 rounds), or slew margins before routing that cover the nets that miss after it; for the clock layers, the guides of the trunk nets on M6 and M7 together with pin access that stays within the check's reach.
 
 ## Repository
 
