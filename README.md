@@ -80,7 +80,7 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 make ci
 ```
 
-This runs `signoff run signoff/clapboard.toml --only lock,design,bench,coverage,mutants`, the bad-input tests of the kit additions, the floorplan check, the metal-free ECO's guard on good and bad changes, the own checks and the views' read-back, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and the floorplan check. CI calls it from `.ci/run`. One whole `.ci/run` from a fresh clone with an empty home folder took 1,219 s at 2502fc3 (at the lowest priority, beside run Q's synthesis and placement at 11 threads), 1,481 s at 7a479b2 (at the lowest priority, beside a sign-off run at 8 threads), 2,212 s at 5149b4d (at the lowest priority, beside run P's tree step at 11 threads), 1,818 s at d374b69 (at the lowest priority, with only short analysis sessions beside it), 1,930 s at f26a9cd (at the lowest priority, beside run O at 11 threads and an experiment at 4), 1,697 s at d56384c and 1,906 s at 942b8e0 (both at the lowest priority, beside a detailed route at 11 threads), 1,342 s at 485c848 (at the lowest priority, beside run N at 11 threads and an experiment at 4), 1,368 s at b5f65bf (at the lowest priority, beside the experiments after run M), 1,559 s at 18230c8 and 1,331 s at 221231d (both at the lowest priority, beside run L at 14 threads), 1,617 s at 0bcc6b1 (at the lowest priority, beside run K's detailed route at 14 threads), 1,316 s at d933980 (with a sign-off run at 10 threads beside it) and 1,446 s at 320d70d, which is over the 20-minute aim. Bench, coverage and mutants take about 6 minutes of it, and synthesis and global placement most of the rest.
+This runs `signoff run signoff/clapboard.toml --only lock,design,bench,coverage,mutants`, the bad-input tests of the kit additions, the floorplan check, the metal-free ECO's guard on good and bad changes, the own checks and the views' read-back, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and the floorplan check. CI calls it from `.ci/run`. One whole `.ci/run` from a fresh clone with an empty home folder took 1,208 s at 92f8cc5 (with nothing else running), 1,435 s at fa1d08c (at the lowest priority, beside two probes at 4 and 7 threads), 1,219 s at 2502fc3 (at the lowest priority, beside run Q's synthesis and placement at 11 threads), 1,481 s at 7a479b2 (at the lowest priority, beside a sign-off run at 8 threads), 2,212 s at 5149b4d (at the lowest priority, beside run P's tree step at 11 threads), 1,818 s at d374b69 (at the lowest priority, with only short analysis sessions beside it), 1,930 s at f26a9cd (at the lowest priority, beside run O at 11 threads and an experiment at 4), 1,697 s at d56384c and 1,906 s at 942b8e0 (both at the lowest priority, beside a detailed route at 11 threads), 1,342 s at 485c848 (at the lowest priority, beside run N at 11 threads and an experiment at 4), 1,368 s at b5f65bf (at the lowest priority, beside the experiments after run M), 1,559 s at 18230c8 and 1,331 s at 221231d (both at the lowest priority, beside run L at 14 threads), 1,617 s at 0bcc6b1 (at the lowest priority, beside run K's detailed route at 14 threads), 1,316 s at d933980 (with a sign-off run at 10 threads beside it) and 1,446 s at 320d70d, which is over the 20-minute aim. Bench, coverage and mutants take about 6 minutes of it, and synthesis and global placement most of the rest.
 
 `make signoff` builds everything from synthesis to the GDS (`make final`), runs the whole sign-off in every mode and corner, then the own checks, and writes the aged setup report, the clock tree report and the clock-layer report under `build/reports/`. It fails when sign-off fails or an own check misses. It took 10,085 s in run I at 14 threads, 16,766 s in run M, 16,682 s in run N, 16,228 s in run O, 17,883 s in run P and 10,669 s in run Q at 11 threads (run Q: synthesis to placement 19 minutes, tree step 42, global route 33, detailed route 49, the ECO stage and finish 9, sign-off about 17, own checks and reports about 6; run P ran beside CI and analysis sessions and took 28, 76, 76, 70, 12, 19 and 8). `make views` then writes the hand-off views under `build/views/` (about 10 minutes), and `make views-test` reads each one back. Other targets: `make kit`, `make synth`, `make floorplan`, `make gp`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make own-checks`, `make reports`, `make model`.
 
