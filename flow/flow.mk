@@ -27,7 +27,7 @@ SYNTH_MAKE = $(FLOW_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 FLOORPLAN_HOOKS := $(addprefix $(FLOW_DIR)/,config.mk floorplan.tcl scan_swap.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
 PLACE_HOOKS     := $(addprefix $(FLOW_DIR)/,config.mk scan_stitch.tcl scan_enable_tree.tcl placed_tree.tcl place_repair.tcl)
 CTS_HOOKS       := $(addprefix $(FLOW_DIR)/,cts.mk cts_pre.tcl clock_tree.tcl placed_tree.tcl scan_enable_tree.tcl scan_restitch.tcl scan_hops.tcl cts_post.tcl port_repeaters.tcl rc_correlation.tcl)
-ROUTE_HOOKS     := $(addprefix $(FLOW_DIR)/,route.mk route_pre.tcl route_hold.tcl scan_hops.tcl rc_correlation.tcl)
+ROUTE_HOOKS     := $(addprefix $(FLOW_DIR)/,route.mk route_pre.tcl route_hold.tcl scan_hops.tcl rc_correlation.tcl route_post.tcl clock_guides.tcl)
 FINAL_HOOKS     := $(addprefix $(FLOW_DIR)/,final_pre.tcl)
 CTS_ODB         := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB         := $(FLOW_RESULTS)/5_1_grt.odb
