@@ -7,7 +7,7 @@ Release 1.3 of Clapboard-SCB is the block as run P built it: one uninterrupted `
 Views
 =====
 
-``make views`` wrote every view from run P's final database and sign-off's extracted parasitics in 441 s, and ``make views-test`` read each one back: 15 passed and none failed. The whole run, views included, took 18,480 s. The views are not committed, and ``make signoff views`` at 6aa805a rebuilds them. The RTL and constraints have not changed since 6aa805a. The flow has: run Q, at 2d8d72d, built the block with three changes aimed at the slew misses and missed the limit on 19 other pins (the run record, "Run Q"), so this release stays run P.
+``make views`` wrote every view from run P's final database and sign-off's extracted parasitics in 441 s, and ``make views-test`` read each one back: 15 passed and none failed. The whole run, views included, took 18,480 s. The views are not committed, and ``make signoff views`` at 6aa805a rebuilds them. The RTL and constraints have not changed since 6aa805a. The flow has: run Q, at 2d8d72d, built the block with three changes aimed at the slew misses and missed the limit on 19 other pins (the run record, "Run Q"), and run R, at 8849f37, added a final slew repair and the clock trunk guides at the end of global routing, which left 3 pins over the limit, but its detailed route kept 4 markers, 3 of them shorts, and failed routing and LVS ("Run R"). So this release stays run P.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The Clapboard-SCB integration notes describe how to use them, and which figures 
 Open items
 ==========
 
-Each item was listed in ``signoff/pending`` at 7a479b2 with its figure and cause from run P. The rows now on the main line are restated from run Q.
+Each item was listed in ``signoff/pending`` at 7a479b2 with its figure and cause from run P. The rows now on the main line are restated from run R.
 
 * 8 pins on 4 nets are over the 100 ps slew limit at SS and SS_aged, up to 0.1035 ns, and none at TT or FF. Every driver of those nets is SLVT, and a larger driver needs an incremental route. Capacitance and fanout are met.
 * The own clock-layer check finds wire off M6 and M7 more than 0.5 um from a pin on 88 of the 100 clock nets from the port to the groups, nearly all of it the router's access to the pins of leaf buffers and clock gates.
