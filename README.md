@@ -44,11 +44,11 @@ Run R, at 8849f37, ended the global-route stage with `flow/route_post.tcl` ("Sle
 Open, each with its figure and cause in `signoff/pending` (restated from run R) or in the run record:
 
 - Slew on 3 pins at SS and SS_aged in run R, up to 0.1261 ns, none at TT or FF. Two are one net: a `NAND2x1`, already SLVT, driving one load 22 um away through 62.3 um of route. The hook's own estimate still had one pin over the limit after its legalisation, most likely this one, and the hook runs one round, since a second round of the whole repair cost 25 ps of setup on run Q's database. The third pin is 1.5 ps over after the ECO stage's SLVT swap of its driver.
-- Routing and LVS in run R: the detailed route kept 4 markers from round 21 to the cap at round 30, at about (165.4, 109) um among the wait pool's `OA22x2` cells, beside a clock group buffer and two clock-gate clones. The placement there is the same as run Q's, cell for cell, and no clock wire runs on M2 or M3 there in either route; the cause was not found. The route had converged in runs O, P and Q, so routing and LVS have no pending row.
+- Routing and LVS in run R: the detailed route kept 4 markers from round 21 to the cap at round 30, at about (165.4, 109) um among the wait pool's `OA22x2` cells, beside a clock group buffer and two clock-gate clones. The placement there is the same as run Q's, cell for cell, and no clock wire runs on M2 or M3 there in either route; the cause was not found. A route by hand of the same hook without the trunk guides was behind run R's route at every round and was stopped unconverged in round 11 ("Run R's hook without the trunk guides, on run Q's global route"). The route had converged in runs O, P and Q, so routing and LVS have no pending row.
 - Clock layers: 91 of the 100 clock nets from the port to the groups have wire off M6 and M7 more than 0.5 um from a pin in run R, 468.9 um in all and at most 13.7 um a net. What is left has the size of the router's access to the M1 pins of leaf buffers and clock gates ("Clock trunk guides on M6 and M7, on run P's global route"). The check keeps its 0.5 um reach.
 - The ECO stage's hold repair and larger drivers after routing still need new or larger cells and a new route. An incremental route of a few nets ran out of memory in every test, and a new route of the whole design from its guides did not converge within 19 rounds ("Slew repair with a new route of the whole design, on run Q's routed database").
 
-Electrical and clock layers have each been attempted by at least three full runs (G, I, J, L, M, N, O, P, Q, R), each with a different fix at its cause. Next: a second, `repair_design`-only pass of the global-route hook after its legalisation, for the pins that the legalisation and the new routes put over the limit; the cause of run R's four markers, judged by a detailed route of run R's global-route database with and without the trunk guides; and for the clock layers, pin access that stays within the check's reach.
+Electrical and clock layers have each been attempted by at least three full runs (G, I, J, L, M, N, O, P, Q, R), each with a different fix at its cause. Next: a second, `repair_design`-only pass of the global-route hook after its legalisation, for the pins that the legalisation and the new routes put over the limit; the cause of run R's four markers, and why routes by hand of the hook's result start from more markers than the flow's own route; and for the clock layers, pin access that stays within the check's reach.
 
 ## Repository
 
