@@ -192,7 +192,7 @@ Requests
 
 A lane is taken at an edge at which both ``req_valid[i]`` and ``req_ready[i]`` are high. The four ``req_ready`` bits are always equal. Any set of lanes can be valid in a cycle, and the valid lanes of one edge form a beat, ordered by lane. ``req_ready`` rises only when the block can hold a whole beat of four blocks, so the rasterizer can present a beat without looking at its contents.
 
-Tags are given to block packets in request order, starting at 0 after reset and wrapping after 255. Configuration packets take no tag. At most 256 blocks are in flight, from the request to their release.
+Tags are given to block packets in request order, starting at 0 after reset and wrapping after 255. Configuration packets take no tag. At most 256 blocks are in flight, each from the edge that takes it to the edge after which its release is presented.
 
 Plane enables
 -------------
@@ -209,7 +209,7 @@ Block ``B`` depends on an older block ``A`` when either holds:
 
 ``B`` is never presented on ``dsp_valid`` before the cycle after the first cycle in which the release of every block it depends on is presented on ``rel_valid``. Blocks are released in tag order, so ``B`` waits for the youngest block it depends on and for every older one with it.
 
-The block may make ``B`` wait longer than this rule needs. It can wait for the youngest older writer of its position whose write planes, joined with those of older writers of the position that were pending when it was looked up, overlap the planes of ``B``. It never waits when no older block that writes its position and no older block of its slot before a barrier or flush is still unreleased.
+The block may make ``B`` wait longer than this rule needs. It can wait for the youngest older writer of its position whose write planes, joined with those of each older writer of the position that was pending at the lookup of the next younger writer, overlap the planes of ``B``. It never waits when no older block that writes its position and no older block of its slot before a barrier or flush is still unreleased.
 
 Hazard-free blocks and the latency bound
 ----------------------------------------
@@ -218,10 +218,10 @@ A block is hazard-free when, at the edge it is taken, every older block that wri
 
 A hazard-free block is presented on ``dsp_valid`` at most six edges after the edge at which it is taken, when all of the following hold:
 
-* neither its beat nor the previous beat was split by a bank conflict (see Bank conflicts);
+* neither its beat nor the beat ahead of it, if that beat was still issuing when it was taken, was split by a bank conflict (see Bank conflicts);
 * ``dsp_ready`` of its dispatch lane was high in every cycle from the edge at which it was taken to its dispatch.
 
-The latency is four edges when no dispatch reservation delays the block.
+The latency is four edges when no dispatch reservation delays the block. A block that parks has no latency bound.
 
 Throughput
 ----------
@@ -264,7 +264,7 @@ A completion lane is taken at every edge at which ``cpl_valid[i]`` is high; ther
 Release
 =======
 
-Blocks are released in tag order, lane 0 first, up to four per clock, once each block and every older block have completed. A released block's tag can be given out again. The release of a block is presented on ``rel_valid`` at least three edges after the edge that registers its completion. There is no ready, and the tile buffer needs no tag, because the order is fixed. Lanes of one cycle are filled from lane 0 without gaps. While ``rel_valid[i]`` is low, ``rel_data[i]`` holds the last block released on lane ``i`` (undefined before the first one), so idle lanes do not toggle.
+Blocks are released in tag order, lane 0 first, up to four per clock, once each block and every older block have completed. A released block's tag can be given out again. The release of a block is presented on ``rel_valid`` three edges after the edge that takes its completion, later only while an older block is unreleased or four releases fill the cycle. There is no ready, and the tile buffer needs no tag, because the order is fixed. Lanes of one cycle are filled from lane 0 without gaps. While ``rel_valid[i]`` is low, ``rel_data[i]`` holds the last block released on lane ``i`` (undefined from the second edge at which ``rst_n`` is low until the first release after the reset), so idle lanes do not toggle.
 
 Collisions
 ==========
@@ -286,7 +286,7 @@ Collisions
      - A younger block waits for every block of the slot older than the barrier, an older block does not.
    * - Flush
      - Ordered exactly as a barrier, and nothing else changes.
-   * - Writer retires in the cycle a later block looks up
+   * - Writer retires at the edge that starts the later block's lookup, so its release is presented from the third edge after the later block is taken when no split or reservation delays that block
      - The later block does not wait for it.
    * - Writer replaced in the cycle its retirement clears
      - The newer writer's record stands.
@@ -321,4 +321,4 @@ A reset discards every block that has not been released. The first block after r
 Scan
 ====
 
-In scan shift ``scan_en`` is high and ``clk`` runs at 100 MHz. Each ``scan_in[k]`` feeds one of sixteen chains of balanced length, and ``scan_out[k]`` is its end. The scan flops have only an inverted output, so a chain inverts each bit an odd or even number of times according to its length. In the RTL, ``scan_out`` is tied low and ``scan_in`` drives nothing until the chains are stitched. ``scan_en`` is low in every other mode.
+In scan shift ``scan_en`` is high and ``clk`` runs at 100 MHz. Each ``scan_in[k]`` feeds one of sixteen chains of balanced length, and ``scan_out[k]`` is its end. The scan flops have only an inverted output, so a chain inverts each bit an odd or even number of times according to its length. In the RTL, ``scan_out`` is tied low and ``scan_in`` drives nothing until the chains are stitched. ``scan_en`` is low in every other mode. In shift the functional inputs are ignored and the outputs carry scan data, so a reset must follow before functional use.

@@ -66,9 +66,9 @@ Ingress
 Request register and skid buffer
 --------------------------------
 
-A beat is the set of request lanes accepted at one edge. The four ``req_ready`` bits are one registered signal. A beat is written into the request register when that register is empty or is emptied in the same cycle, and into the skid buffer otherwise. The request register drains in one or more issue groups. When it has drained, the skid buffer moves into it.
+A beat is the set of request lanes accepted at one edge. The four ``req_ready`` bits are one registered signal. A beat is written into the request register when that register is empty or is emptied in the same cycle, and into the skid buffer otherwise. The request register drains in one or more issue groups. At the edge at which it drains, the skid buffer moves into it.
 
-``req_ready`` is a credit. It is high in a cycle only when all of the following hold after the preceding edge:
+``req_ready`` is a credit. It is high in a cycle exactly when all of the following hold after the preceding edge:
 
 * the skid buffer is empty;
 * the tag credit is at least four;
@@ -197,7 +197,7 @@ Lane bandwidth equals issue bandwidth, so under full traffic a ready entry would
 * It rises by one in each cycle in which the pool holds a ready entry of group ``g`` and the output register of lane ``g`` is loaded from stage D.
 * It returns to zero when an entry of group ``g`` is dispatched from the pool, and when a reservation of group ``g`` is made.
 
-While a count stands at 8, I1 makes a reservation: the issue group ends before its first block of a reserved group, which leaves that lane free at stage D three cycles later. A reservation is also made when the issue group holds no block of the reserved group for another reason. No reservation is made in the cycle after one was made. Every group whose count stands at 8 in a reservation cycle is served by it.
+While a count stands at 8, I1 makes a reservation: the issue group ends before its first block of a reserved group, which leaves that lane free at stage D three cycles later. A reservation is also made when the issue group holds no block of the reserved group for another reason. No reservation is made in the cycle after one was made. Every group whose count stands at 8 in a reservation cycle is served by it. A reservation is spent even when ``dsp_ready`` of lane ``g`` is low as its slot reaches the lane.
 
 The refusal count keeps reservations away from steady traffic in which parked blocks already leave their lanes free. Under such traffic (lane 0 always parked, the other lanes hazard-free), no reservation is made and throughput stays at four lookups per clock.
 
@@ -212,7 +212,7 @@ Completion lanes are registered, then set bits in a 256-bit completion map. Each
 Release
 -------
 
-In each cycle the retire pointer advances over the run of consecutive completed tags that starts at it, up to four. At that edge the completion and dispatched bits of those tags are cleared, their descriptors are read, one tag from each bank, and the tag credit rises by their number. One cycle later the descriptors arrive and are loaded into the release register in tag order, lane 0 first. ``rel_valid`` is high for them in the following cycle, two cycles after the tags retire. The tile buffer accepts every release.
+In each cycle the retire pointer advances over the run of consecutive completed tags that starts at it, up to four. At that edge the completion and dispatched bits of those tags are cleared, their descriptors are read, one tag from each bank, and the tag credit rises by their number. At the edge after the retire edge the descriptors are loaded into the release register in tag order, lane 0 first, and ``rel_valid`` is high for them from that edge. The tile buffer accepts every release.
 
 Descriptors
 -----------
@@ -351,7 +351,7 @@ Every clock net above the leaves runs on M6 and M7, apart from vias to pins, and
    * - Item
      - Value
    * - Cells from the port to a flop
-     - 6, and up to 3 pads on early nodes
+     - 7, and up to 3 pads on early nodes
    * - Insertion delay limit
      - 350 ps
    * - Skew limit
