@@ -4,7 +4,7 @@ Clapboard-SCB is the framebuffer-fetch dependency tracker of one shader cluster 
 
 ![Routed layout, run P (release 1.3)](runs/route_layout_run_p.png)
 
-**Status: not signed off.** Release 1.3 is made from **run P**, one `make signoff` at 6aa805a in a clean checkout with an empty build folder and an empty home folder ("Run P" in the run record). Its verdict is **`SIGNOFF OPEN`**, 27 passed, with electrical open on its row of `signoff/pending` at 7a479b2 (8 pins up to 0.1035 ns at SS and SS_aged). The latest full run is **run R**, one `make signoff` at 8849f37 in the same way ("Run R"). Its verdict is **`SIGNOFF FAIL`**, 25 passed, failed: routing, lvs and electrical. Its new hook at the end of the global-route stage took the slew misses down to 3 pins on two nets (run Q: 19 pins, run P: 8), but its detailed route stopped at the 30-round cap with 4 markers in one spot, 3 of them shorts, which fail routing and LVS; runs O, P and Q had routed clean. Run Q, at 2d8d72d ("Run Q"), failed on electrical alone. In runs P, Q and R setup and hold are met in every mode and corner on the extracted routed design: run R +5.1 ps setup at SS_aged and +7.1 ps hold at FF, run Q +11.6 and +7.5, run P +6.4 and +8.2. DRC, IR drop, clocks and the sign-off checks not named above passed in all three. What is open: the slew limit, the own clock-layer check (91 of 100 nets in run R, by pin access beyond the check's 0.5 um reach), and in the flow as it stands on the main line, the convergence of the detailed route. After run R the electrical and clock-layer rows of `signoff/pending` were restated from it. Release 1.2 was run O (94fbaec, 33 slew misses up to 0.126 ns), release 1.1 run N (5638bc5, setup -30.2 ps and 285 slew misses), release 1.0 run I (f5f4baf, `SIGNOFF FAIL`).
+**Status: not signed off.** Release 1.3 is made from **run P**, one `make signoff` at 6aa805a in a clean checkout with an empty build folder and an empty home folder ("Run P" in the run record). Its verdict is **`SIGNOFF OPEN`**, 27 passed, with electrical open on its row of `signoff/pending` at 7a479b2 (8 pins up to 0.1035 ns at SS and SS_aged). The latest full run is **run R**, one `make signoff` at 8849f37 in the same way ("Run R"). Its verdict is **`SIGNOFF FAIL`**, 25 passed, failed: routing, lvs and electrical. Its new hook at the end of the global-route stage took the slew misses down to 3 pins on two nets (run Q: 19 pins, run P: 8), but its detailed route stopped at the 30-round cap with 4 markers in one spot, 3 of them shorts, which fail routing and LVS; runs O, P and Q had routed clean. Run Q, at 2d8d72d ("Run Q"), failed on electrical alone. In runs P, Q and R setup and hold are met in every mode and corner on the extracted routed design: run R +5.1 ps setup at SS_aged and +7.1 ps hold at FF, run Q +11.6 and +7.5, run P +6.4 and +8.2. DRC, IR drop, clocks and the sign-off checks not named above passed in all three. What is open: the slew limit, the own clock-layer check (91 of 100 nets in run R, by pin access beyond the check's 0.5 um reach), and in the flow as it stands on the main line, the convergence of the detailed route. `signoff/pending` has a row for each electrical item that failed in run R (slew at SS and at SS_aged in each of the modes func, capture and shift), so any other electrical miss fails, and the clock-layer row, from run R. Release 1.2 was run O (94fbaec, 33 slew misses up to 0.126 ns), release 1.1 run N (5638bc5, setup -30.2 ps and 285 slew misses), release 1.0 run I (f5f4baf, `SIGNOFF FAIL`).
 
 ## Targets
 
