@@ -128,7 +128,8 @@ step "extract before" {
   report_figures "estimated"
   extract_routed $::env(OBJECTS_DIR)/5_4_eco_before.spef
 }
-set markers_before [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+# the markers that the route-fix stage left on the routed database
+set markers_before [marker_count $::env(REPORTS_DIR)/5_3_route_fix_drc.rpt]
 report_figures before
 puts "ECO before: $markers_before router markers"
 
@@ -347,41 +348,11 @@ if {$::env(ECO_METAL_FREE)} {
     global_route -end_incremental -allow_congestion -verbose
   }
 
-  # A detailed route on a routed block can stop with DRT-1231 on a pin of a net
-  # that the repairs never touched. That net's wires are destroyed as well and
-  # the route is run again.
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  # the route, with the DRT-1231 retry of eco_route.tcl
+  source [file join [file dirname [info script]] eco_route.tcl]
+  set route_args [eco_route_args $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(ECO_ROUTE_END_ITERATION)]
   step "detailed route" {
-    for {set attempt 0} {1} {incr attempt} {
-      if {![catch {detailed_route {*}$route_args} message]} break
-      if {![string match *DRT-1231* $message] || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
-        error $message
-      }
-      set nets {}
-      foreach {- name} [regexp -all -inline {net ([^ ,.]+)} $message] {
-        lappend nets $name
-      }
-      foreach {- pin} [regexp -all -inline {[Pp]in ([^ ,]+/[^ ,.]+)} $message] {
-        set iterm [[ord::get_db_block] findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend nets [[$iterm getNet] getName]
-        }
-      }
-      if {$nets eq {}} { error $message }
-      foreach name [lsort -unique $nets] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "ECO: DRT-1231, wires of [join [lsort -unique $nets]] destroyed, route again"
-    }
+    eco_detailed_route $route_args $::env(ECO_ROUTE_RETRIES)
   }
 
   step fill {

@@ -41,7 +41,7 @@ hooks_hash = $$(cat $(2) | sha1sum | cut -d' ' -f1)
 flow_stale = [ ! -f $(1) ] || [ "$(hooks_hash)" != "$$(cat $(1).hooks 2>/dev/null)" ]
 flow_stamp = echo "$(hooks_hash)" > $(1).hooks
 
-.PHONY: synth floorplan gp place cts grt route eco eco-guard-test final flow-clean-synth floorplan-test
+.PHONY: synth floorplan gp place cts grt route route-fix eco eco-guard-test final flow-clean-synth floorplan-test
 
 # the flow copies the SDC into its results, so it gets a wrapper that sources
 # the real one by path. The slow corner is timed with the aging derate.
@@ -96,6 +96,23 @@ route: grt
 	$(FLOW_MAKE) route
 	$(call flow_stamp,$(ROUTE_ODB),$(DETAIL_ROUTE_HOOKS))
 
+# the router's last markers, mended on the routed database before fill
+# (route_fix.tcl): it reads 5_2_route.odb and the router's marker report, and
+# its filled result replaces 5_route.odb, which the ECO stage reads. It is
+# redone when its hooks change or the route is newer.
+include $(FLOW_DIR)/route_fix.mk
+ROUTE_FIX_HOOKS := $(addprefix $(FLOW_DIR)/,route_fix.mk route_fix.tcl eco_route.tcl eco.mk)
+ROUTE_FIX_ODB   := $(FLOW_RESULTS)/5_3_route_fix.odb
+
+route-fix: route
+	if $(call flow_stale,$(ROUTE_FIX_ODB),$(ROUTE_FIX_HOOKS)) || \
+	   [ $(FLOW_RESULTS)/5_2_route.odb -nt $(ROUTE_FIX_ODB) ]; then \
+	  rm -f $(ROUTE_FIX_ODB).hooks $(ROUTE_FIX_ODB) && \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/route_fix.tcl RUN_LOG_NAME_STEM=5_3_route_fix && \
+	  cp -p $(ROUTE_FIX_ODB) $(FLOW_RESULTS)/5_route.odb && \
+	  $(call flow_stamp,$(ROUTE_FIX_ODB),$(ROUTE_FIX_HOOKS)); \
+	fi
+
 # repair on the routed database; its result replaces 5_route.odb, which the
 # finish stage reads. By default (ECO_METAL_FREE = 1) it repairs setup by
 # threshold-voltage swaps alone, and it is part of the chain to the final
@@ -105,10 +122,10 @@ route: grt
 # is not in the chain: its incremental detailed route ran out of memory in
 # every test.
 include $(FLOW_DIR)/eco.mk
-ECO_HOOKS := $(addprefix $(FLOW_DIR)/,eco.mk eco.tcl eco_apply.tcl eco_guard.tcl)
+ECO_HOOKS := $(addprefix $(FLOW_DIR)/,eco.mk eco.tcl eco_apply.tcl eco_guard.tcl eco_route.tcl)
 ECO_ODB   := $(FLOW_RESULTS)/5_4_eco.odb
 
-eco: route
+eco: route-fix
 	if $(call flow_stale,$(ECO_ODB),$(ECO_HOOKS)) || [ $(FLOW_RESULTS)/5_route.odb -nt $(ECO_ODB) ]; then \
 	  rm -f $(ECO_ODB).hooks $(ECO_ODB) $(FLOW_RESULTS)/5_4_eco.swaps && \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
